@@ -1,0 +1,339 @@
+OZONA-TRG specification
+=======================
+
+OZONA-TRG decodes three MIPI C-PHY trios from the comparator samples of an
+oscilloscope's acquisition front end. It recovers the symbols of each trio,
+frames them into 16-bit words, aligns the trios, rebuilds each packet, and
+raises a trigger when a programmed header or payload pattern is seen. It also
+writes one 128-bit record per packet into a ping-pong decode table that is
+read over a record stream or over AHB. The block is built in ASAP7 at
+1.0625 GHz with two divided clock domains, and is implemented flat as the
+level ``ozona_trg``.
+
+This page is the behaviour that the reference model and the testbench check.
+The ports and registers are in :doc:`interface`, the floorplan and clocking in
+:doc:`implementation`, and the review of the plan in :doc:`design_review`.
+
+The C-PHY background comes from the MIPI Alliance Specification for C-PHY
+(chapters on the 3-phase encoding, the symbol coding and the sync word) and the
+MIPI Alliance Specification for CSI-2 (chapters on the packet header and the
+packet footer checksum). Where this page fixes a bit order or a code, this page
+is what the design implements.
+
+Time base
+---------
+
+All times below count clk_samp rising edges. The input register captures
+``samp_data`` at every rising edge of clk_samp, and edge ``n`` captures the 16
+samples of cycle ``n``, with phase 0 the earliest. Sample ``s = 16n + p``
+is phase ``p`` of cycle ``n``.
+
+When ``div_sync`` is sampled high at edge ``j``, the time base restarts.
+clk_qtr and clk_half then rise together at edges ``j + 1 + 4k``, and clk_half
+also rises at ``j + 3 + 4k``. Sample cycle ``n`` belongs to clk_qtr cycle
+``k = floor((n - j - 1) / 4)``. Its fine position is
+``16 * ((n - j - 1) mod 4) + p``, a 6-bit value. The block's clk_qtr cycle
+count (the timestamp) is 0 in the clk_qtr cycle that starts at edge ``j + 1``,
+and counts up by one per clk_qtr cycle. It is 58 bits wide and wraps. A reset
+of the acquisition side (``rst_n``) also clears it, but only a ``div_sync``
+gives it a defined origin, so the acquisition controller pulses ``div_sync``
+after each reset.
+
+Every ``div_sync`` restarts the time base, so every trio drops its framing and
+re-acquires, the deskew re-acquires, and a packet in progress is recorded as
+truncated. If the divider was out of phase, the divided clocks are held low
+until they are aligned. A divided cycle can then be stretched but never
+shortened, and the realignment counter counts the event.
+
+Line coding
+-----------
+
+Wire states
+~~~~~~~~~~~
+
+The three comparators of a trio are AB (A > B), BC (B > C) and CA (C > A).
+A sample of a trio is the 3-bit code ``{CA, BC, AB}``. Six codes are wire
+states, and 000 and 111 are invalid.
+
+======== ==== ======== ====
+State    Code State    Code
+======== ==== ======== ====
++x       001  -x       110
++y       010  -y       101
++z       100  -z       011
+======== ==== ======== ====
+
+The phase of a state is x, y or z, and its polarity is + or -. The two states
+of one phase are complements of each other.
+
+Phase recovery
+~~~~~~~~~~~~~~
+
+Every unit interval (UI) starts with a change of wire state, but the three
+comparators do not switch together, so a change is only taken as a UI boundary
+when it comes at least four samples after the previous boundary. The sample
+two samples after a boundary is the UI's wire state.
+
+In detail, for each trio and each sample ``s``:
+
+- a *change* at ``s`` is ``x[s] != x[s-1]``. The sample before phase 0 is the
+  last sample of the previous valid cycle.
+- a change at ``s`` is a *boundary* if no boundary lies in ``s-3 .. s-1``.
+- if ``b`` is a boundary, ``x[b+2]`` is the UI's wire state, taken at sample
+  ``b + 2``. A boundary at phase 14 or 15 has its state taken in the next
+  cycle.
+
+A cycle with ``samp_valid`` low carries no samples. After such a cycle the
+tracker starts again with no boundary pending, and the first sample of the next
+valid cycle has no predecessor, so it is never a change. A UI is therefore at
+least four samples long, and a trio gives at most four states per cycle. The
+block decodes symbol rates from 1.14 Gsym/s (a UI of 15 samples) to
+4.25 Gsym/s (4 samples). At 4.0 Gsym/s a UI is 4.25 samples.
+
+Symbols
+~~~~~~~
+
+Each pair of consecutive UI states gives one symbol, a 3-bit value
+``{flip, rotation, polarity}``:
+
+- The next state is the complement of the previous one: flip, value 4.
+- Otherwise the phase rotates. Rotation is 1 when the phase goes
+  x to y, y to z or z to x, and 0 for the other direction. Polarity is 1 when
+  the polarity changes. The value is ``2 * rotation + polarity``, 0 to 3.
+- The next state equals the previous one, or either is invalid: a symbol
+  error.
+
+The symbol's time is the sample of its second state. The first state after a
+burst starts has no predecessor and gives no symbol.
+
+Bursts and framing
+~~~~~~~~~~~~~~~~~~
+
+A burst of a trio ends at a clk_samp cycle in which the trio has no UI
+boundary, and at a cycle with ``samp_valid`` low. Between bursts the line is
+idle, so the idle state (any code, held) gives no boundaries.
+
+Each trio's framer is either hunting or locked. While hunting, it compares the
+last seven symbols with the sync word after every symbol. The sync word is
+3, 4, 4, 4, 4, 4, 3 in the order received. When they match, and none of the
+seven is an error or from an earlier burst, the framer locks. The next seven
+symbols form word 0 of the packet on that trio, the seven after them word 1,
+and so on.
+
+A locked framer goes back to hunting at a symbol error and at the end of a
+burst. A partly received word is then dropped, and the trio's *loss* event
+ends its part of the packet. A locked framer does not search for the sync
+word. The time of the sync word, and of each word, is the time of its last
+symbol.
+
+Demapping
+~~~~~~~~~
+
+Seven symbols ``d0 .. d6`` (``d0`` received first) give the value
+``d0*5^6 + d1*5^5 + ... + d6``. A value below 65,536 is the 16-bit word. A
+higher value is a code error, and the word is passed on as its value modulo
+65,536 with a code-error flag.
+
+Packets
+-------
+
+A packet is one burst on each of the enabled trios (``lanes``, 1 to 3; trios
+``0 .. lanes-1``). Each trio carries, after its sync word:
+
+================= ========================================================
+Trio word         Contents
+================= ========================================================
+0 to 2            header copy 1: H0, H1, H2
+3 to 5            header copy 2: H0, H1, H2
+6 onwards         payload words ``i`` with ``i mod lanes`` equal to the
+                  trio, in order, then the footer and fill
+================= ========================================================
+
+The header words are:
+
+- H0: bits 15:14 virtual channel bits 1:0, bits 13:8 data type, bits 7:2
+  reserved (0), bits 1:0 virtual channel bits 3:2. The virtual channel is
+  4 bits.
+- H1: the word count. For a long packet it is the payload length in bytes;
+  for a short packet (data type below 0x10) it is the short packet's data.
+- H2: the CRC-16 of the four bytes H0[7:0], H0[15:8], H1[7:0], H1[15:8].
+
+A long packet carries ``P = ceil(WC / 2)`` payload words (byte ``2i`` in bits
+7:0 of word ``i``; an odd count leaves the last high byte 0). The footer is
+payload word ``P``, the CRC-16 of the ``WC`` payload bytes. Words after it are
+fill and are ignored. A short packet has no payload and no footer.
+
+The CRC-16 has the polynomial x^16 + x^12 + x^5 + 1, an initial value of
+0xFFFF and no final inversion, and takes each byte least significant bit
+first (the reflected form 0x8408). The standard check value of this CRC, over
+the ASCII bytes "123456789", is 0x6F91.
+
+Deskew
+------
+
+Each trio's words are written into its own deskew memory, one row per clk_qtr
+cycle, at the row ``k mod 128`` of the clk_qtr cycle ``k`` that holds the
+word's last sample. The read side reads every enabled trio in step, trio ``t``
+at ``d_t`` rows behind the trio with the latest sync word. ``d_t`` is the
+trio's deskew delay, and a word's *aligned cycle* is ``k + d_t``.
+
+In automatic mode (``deskew_program = 0``) the delays are measured:
+
+1. Acquisition waits until no enabled trio has seen a sync word for
+   ``acq_quiet`` clk_qtr cycles (default 72).
+2. It then takes the next sync word of each enabled trio. If all arrive within
+   100 clk_qtr cycles of the first, ``d_t`` is the latest trio's cycle minus
+   trio ``t``'s cycle, and the deskew is locked. Otherwise the out-of-range flag
+   is set and acquisition starts again at step 1.
+
+The quiet window pairs the sync words of one packet: packets whose starts are
+less than ``acq_quiet`` plus the skew apart never let acquisition start, so a
+wrong pairing is never made. Under such dense traffic the delays must be
+programmed.
+
+While locked, every packet's sync words must reach the same aligned cycle on
+all enabled trios, within one cycle. A packet that misses this is recorded as
+truncated, the alignment error flag is raised, and acquisition starts again.
+In programmed mode (``deskew_program = 1``) the delays are the register values
+and no alignment error restarts acquisition. A delay above 100 is taken as 100.
+
+``deskew_restart``, a ``div_sync``, a change of ``lanes`` or ``deskew_program``,
+and ``acq_enable`` going low all restart acquisition. No packet is recorded or
+matched while the deskew is not locked.
+
+At 4.0 Gsym/s, 1,024 UI is 68 clk_qtr cycles, within the 100-cycle range.
+
+Lane merge and packet order
+---------------------------
+
+The lane merge rebuilds each packet once the deskew is locked. A packet starts
+when every enabled trio has given a sync word in the same aligned cycle
+(within one). Its header words come from each trio, and its payload words in
+the order ``i`` above. The merge may hold a word until the words before it
+in packet order have arrived, because a trio whose sync word ended late in a
+row gives its words one row later.
+
+A packet ends after its footer (long packet), after the header words (short
+packet), or when a trio's loss event comes first (truncated). Words after the
+end are ignored until the next packet starts.
+
+Header
+~~~~~~
+
+Each of the up to six header copies (two per trio) is checked against its
+CRC. The packet's header is the first copy with a good CRC, in the order trio
+0 copy 1, trio 0 copy 2, trio 1 copy 1, and so on. If no copy is good, the
+packet has no header, is not matched, and ends at the first loss event of
+trio 0 (its record has the header flag clear).
+
+Matchers and trigger
+--------------------
+
+There are ``MATCHERS`` matchers (8 in this build, 4 to 12 by parameter). Each
+has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
+``((key ^ value) & mask) == 0``.
+
+- Mode 1, header: once per packet, the key is ``{32'b0, H1, H0}`` of the
+  packet's header. The matched word is H2 of the copy used.
+- Mode 2, payload window: at every payload word ``i >= 3`` of a long packet
+  (the footer excluded), the key is ``{P[i], P[i-1], P[i-2], P[i-3]}``, with
+  ``P[i-3]`` in bits 15:0. The matched word is ``P[i]``.
+- Mode 0: off.
+
+A match's aligned cycle, trio and fine position are those of its matched
+word.
+
+The sequencer works in aligned cycles. With ``sequence = 0`` every match of a
+matcher in ``set_a`` is an event. With ``sequence = 1`` a match in ``set_a``
+arms it, and a match in ``set_b`` whose aligned cycle is 1 to ``timeout``
+cycles after the arming match's is an event. A later ``set_a`` match restarts
+the window. A ``set_b`` match in the arming cycle, or more than ``timeout``
+cycles after it, is no event, and the sequencer then waits for ``set_a``
+again. A ``set_b`` match exactly ``timeout`` cycles after the arming match is
+an event.
+
+While ``trig_enable`` is set, an event in aligned cycle ``K`` raises
+``trig_valid`` for the single clk_qtr cycle ``K + 13``. With several events in
+one aligned cycle, the one whose matched word comes first in packet order
+wins, and among matchers on the same word the lowest number. ``trig_src`` is
+the matcher's number, and ``trig_pos`` the matched word's fine position. If
+``rearm`` is clear, the first trigger clears ``trig_enable``.
+
+The trigger is 13 clk_qtr cycles (48.9 ns) after the clk_qtr cycle that holds
+the matched word's last sample, plus that trio's deskew delay. The trio and
+the delay are latched in the trigger status register with each trigger, so
+that the controller can take the delay off.
+
+Records
+-------
+
+Each packet that starts while the deskew is locked gives one 128-bit record
+when it ends:
+
+========== =================================================================
+Bits       Field
+========== =================================================================
+63:0       time of trio 0's sync word: clk_qtr cycle count in 63:6 and fine
+           position in 5:0 (trio 0's own time, not the aligned time)
+79:64      H0 of the header (0 without a header)
+95:80      H1 of the header
+111:96     the received footer (0 for a short packet or without one)
+112        a header copy with a good CRC was found
+113        two good header copies differ
+116:114    number of header copies with a bad CRC (0 to 6)
+117        payload CRC good (1 for a short packet; 0 when truncated)
+118        truncated
+119        a word of the packet had a code error
+120        a trigger was raised on a word of this packet
+127:121    0
+========== =================================================================
+
+The record table has two banks of 256 records. The writer fills one bank.
+When it is full, or ``flush`` is written while it holds records, the bank is
+handed to the reader and the writer moves to the other bank if that bank is
+empty. If it is not, the writer keeps its full bank, drops each new record
+and counts it as an overflow, until the other bank is empty.
+
+The reader takes the full banks in the order they filled. With ``hold``
+clear it sends their records on the record stream, in write order, and the
+bank is empty after the last one. With ``hold`` set it holds the bank for AHB
+table reads until software writes its release bit, and the bank is then
+empty. AHB table reads of a bank that is not held get an ERROR response, so
+the stream and the table never read one bank at the same time.
+
+The record stream is valid/ready on clk_qtr. A record moves at a rising edge
+of clk_qtr at which ``rec_valid`` and ``rec_ready`` are both high. Once
+``rec_valid`` is high it stays high, with ``rec_data`` unchanged, until the
+record moves. At most one record is written and one is sent per clk_qtr cycle.
+
+Throughput
+----------
+
+At 4.0 Gsym/s a trio gives 3.76 symbols per clk_samp cycle, so 0.54 words per
+clk_samp cycle, 2.15 words per clk_qtr cycle, and at most three words end in
+one clk_qtr cycle. The lane merge and every matcher and CRC take nine word
+positions per clk_qtr cycle, which covers three trios of three-word rows.
+Every symbol of every trio is decoded at any rate up to 4.25 Gsym/s, and no
+packet is lost while the record banks are drained as fast as they fill.
+
+Resets
+------
+
+``rst_n`` resets the acquisition side: the clk_samp, clk_half and clk_qtr
+domains, including every register and counter of :doc:`interface`. The
+divided clocks keep running through it. The clk_qtr domain leaves reset
+first, then clk_half, then clk_samp. While any of them is in reset the record
+stream shows ``rec_valid`` low, ``trig_valid`` stays low, and every AHB access
+gets an ERROR response with no effect.
+
+``hresetn`` resets the hclk domain alone: the AHB slave and its half of the
+register bridge. Settings, records and triggering carry on. Both halves of the
+bridge are held in reset while either reset is asserted. An access that
+starts before the bridge is ready after either reset gets an ERROR response
+and has no effect. The bridge is ready at most 12 hclk cycles after the later
+of the two resets ends, with all clocks running. A write that is in flight
+when ``hresetn`` falls either completes with its own address and data or is
+not done at all.
+
+The divider and the replica phase counter have no reset. ``div_sync`` alone
+sets their phase, so the phase survives every reset.
