@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before design work
+started, and a second review of the plan followed. Each row gives the failing
+case that was found, its severity, the fix now in the specification, and the
+testbench run or flow run that must show the fix. Runs named like
+``+test=workload`` are runs of the top-level testbench; their case files are in
+``tests/cases``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A trio delivers 1.076 words per clk_half cycle and both demappers finish
+       in the same cycle 7.6% of the time. With one word per write, a
+       1,000-word packet leaves about 70 words unwritten.
+     - serious
+     - Each clk_half cycle writes all of its words (up to two) into the
+       current row through the write mask. A pair that straddles rows waits
+       one cycle.
+     - ``+test=workload``: lost_packets = 0 and decoded_gsym_s of at least 4.0
+       with long packets on all trios.
+   * - 2
+     - Four 16-bit words fill a 64-bit row, leaving no room for timestamps, and
+       no 16-bit value is free to mark a sync word.
+     - serious
+     - One row per clk_qtr cycle holds three words, a 4-bit end map and three
+       4-bit phases. The row address is the coarse timestamp. Sync and loss
+       positions cross in a register queue per trio.
+     - ``+test=latency`` and ``+test=skew``: trig_pos and record timestamps
+       equal the model's on every trio and phase, at skews of 0, 512 and
+       1,024 UI.
+   * - 3
+     - With a reset on the divider, rst_n stops the divided clocks, so clk_qtr
+       registers are never reset, the release chain waits for ever and a
+       div_sync during reset is lost. A closed clock gate also leaves its
+       registers unreset.
+     - serious
+     - The divider has no reset and only div_sync loads it. div_sync is pulsed
+       during rst_n at start-up. Clock gates are held open during their
+       domain's reset.
+     - ``+test=reset_acq`` and ``+test=div_sync``; the four-state reset
+       simulation finds no unknown control output after reset.
+   * - 4
+     - An hclk reset alone during a bridge write cleared the held address and
+       data, so register 0 was written with 0. After rst_n alone the clk_qtr
+       side could act on a stale request.
+     - serious
+     - Held address and data have no reset. Both bridge halves stay in reset
+       while either reset is asserted. The hclk side answers ERROR until the
+       other side is out of reset and idle.
+     - ``+test=reset_ahb`` and ``+test=reset_acq``: resets in mid-access and an
+       access in the first cycle after each release.
+   * - 5
+     - With the release keyed to each word's own timestamp, a word delayed 68
+       cycles by deskew is decided 79 cycles after its timestamp, and the
+       controller cannot subtract a delay it does not know.
+     - serious
+     - The release is keyed to the aligned cycle. Each trio's delay can be
+       read and programmed, and TRIG_INFO latches the trio and its delay with
+       each trigger.
+     - ``+test=latency`` and ``+test=skew``: latency is exactly 13 cycles from
+       the aligned cycle for matches on each trio, with measured and
+       programmed delays.
+   * - 6
+     - In a binary counter bit 1 rises when bit 0 falls, so clk_qtr rose on
+       clk_half's falling edge and clk_half to clk_qtr paths had half the time
+       that timing analysis gave them.
+     - serious
+     - clk_half is the inverted low bit, so both divided clocks rise together.
+       The generated clocks state the real edges.
+     - ``+test=div_sync`` (trigger edges on the clk_qtr grid after each
+       div_sync); the placed timing report shows clk_half to clk_qtr paths
+       with a 1,882 ps requirement.
+   * - 7
+     - A payload CRC sized for three words a cycle needs 400 cycles for a
+       1,200-word payload that arrives in 186.
+     - serious
+     - The payload CRC takes all nine word positions every cycle, with a valid
+       per position.
+     - ``+test=workload`` with long packets and injected payload CRC errors:
+       every record's CRC flag equals the model's.
+   * - 8
+     - An RVT divider flop and mux plus four buffer levels put divided sinks
+       near 390 to 410 ps against the 420 ps cap, and div_sync had about
+       210 ps for 80 um.
+     - serious
+     - LVT divider flops, muxes and clock buffers; targets of 360 ps divided and
+       300 ps on clk_samp; the divider beside the north clock and div_sync
+       pins; the replica phase counter feeds the logic.
+     - The routed insertion and skew report against the caps; div_sync setup
+       in the func mode timing at SS.
+   * - 9
+     - Generated clocks on the bypass muxes keep their division in shift, and
+       a scan_en held in every mode is untimed.
+     - moderate
+     - The shift constraints declare clk_samp alone. scan_en is held by case
+       analysis in func only and is timed in shift.
+     - Sign-off in mode shift: sdc, constrained and slack.
+   * - 10
+     - A 12 um channel between the record SRAM columns got no taps, and the
+       clock root sat on trio 1's deskew memory.
+     - moderate
+     - An 18 um channel, and the tree roots beside that memory.
+     - The floorplan check and the early sign-off run's tap rule on the
+       placed design.
+   * - 11
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells.
+     - moderate
+     - None in the limits. The size is held by the project's own count at the
+       first synthesis, where MATCHERS is chosen.
+     - The cell count in ``runs/`` at the first synthesis.
+   * - 12
+     - The throughput figure could not reach 4.0 if gaps counted and sync
+       words did not.
+     - moderate
+     - decoded_gsym_s counts line symbols, sync words included, over the line
+       time that they span, for the slowest trio.
+     - ``+test=workload`` FIGURE lines and the sign-off goals.
+   * - 13
+     - Demapper capacity was given as 2.0 words per clk_samp cycle; it is 3.0.
+     - minor
+     - Corrected.
+     - None needed.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With trio 0 leading trio 2 by 40 cycles, a payload match can end on
+       either trio, but the trigger ports do not say which, so the controller
+       cannot choose the deskew correction.
+     - serious
+     - TRIG_INFO latches the trio of the matched word and its delay with each
+       trigger, and holds them until read.
+     - ``+test=review_cases``: TRIG_INFO read after matches ending on trio 0
+       and trio 2 with 40 cycles of skew.
+   * - R2
+     - Three aligned three-word rows give nine words for eight positions about
+       every seventh cycle.
+     - serious
+     - Nine word positions in the lane merge, payload CRC, window and
+       matchers.
+     - ``+test=review_cases`` and ``+test=workload`` with aligned trios at
+       4.0 Gsym/s.
+   * - R3
+     - Acquisition started in live traffic can pair sync words of different
+       packets.
+     - serious
+     - Automatic acquisition pairs only after a quiet window of ``acq_quiet``
+       cycles on every trio, so dense traffic is never paired wrongly; under
+       such traffic the delays are programmed.
+     - ``+test=review_cases`` (dense traffic: no lock and no wrong record) and
+       ``+test=skew``.
+   * - R4
+     - A skew of less than one row makes the merge wait one row for a word,
+       which the 12-cycle budget lacked.
+     - serious
+     - The merge waits for words in packet order, and the fixed latency is 13
+       cycles from the aligned cycle, which stays within the 13-cycle limit
+       measured from the matched word's last sample.
+     - ``+test=review_cases`` and ``+test=latency`` with sub-row skew.
+   * - R5
+     - A reset of the replica phase counter loses the divider's phase, so
+       trig_pos and demapper slots are off after rst_n alone.
+     - serious
+     - The replica phase counter has no reset. Only div_sync loads it.
+     - ``+test=reset_acq`` and ``+test=review_cases``: trig_pos after rst_n
+       alone released at each divider phase.

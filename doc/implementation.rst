@@ -1,0 +1,132 @@
+OZONA-TRG implementation plan
+=============================
+
+OZONA-TRG is one flat level, ``ozona_trg``, with about 50,000 cells and seven
+SRAMs. This page derives the main sizes and margins and sets out the
+floorplan, the clocking and the power grid that the flow scripts build.
+
+Rates
+-----
+
+The samples come at 16 per clk_samp cycle, 17.0 GS/s. At 4.0 Gsym/s a UI is
+4.25 samples.
+
+============================================ ================= ============
+Quantity                                     Derivation        Value
+============================================ ================= ============
+Symbols per clk_samp cycle, one trio         4.0 / 1.0625      3.76
+Words per clk_samp cycle, one trio           3.76 / 7          0.54
+Words per clk_half cycle, one trio           2 x 0.54          1.08
+Words per clk_qtr cycle, one trio            4 x 0.54          2.15
+Words per clk_qtr cycle, three trios         3 x 2.15          6.45
+Word positions per clk_qtr cycle             3 trios x 3 words 9
+Margin of the merged path                    1 - 6.45 / 9      28%
+Demapper capacity per clk_samp cycle         6 x 0.5           3.0 words
+Most words ending in one clk_qtr cycle       16 symbols / 7    3
+============================================ ================= ============
+
+The highest rate that the phase tracker accepts is one boundary per four
+samples, 4.25 Gsym/s, so the 4.0 Gsym/s of the specification has 6% of
+headroom on the line side as well.
+
+Deskew depth
+------------
+
+1,024 UI at 4.0 Gsym/s is 256 ns, or 68 clk_qtr cycles of 3.765 ns. The
+deskew memory has 128 rows, one per clk_qtr cycle. A word is written at most
+five cycles after its own cycle and read five cycles after the latest trio's,
+so a delay of up to 100 cycles fits with 23 rows to spare, and 100 is the
+largest delay accepted.
+
+Trigger latency
+---------------
+
+The trigger leaves in clk_qtr cycle ``K + 13``, where ``K`` is the matched
+word's aligned cycle. The stages below are the worst case, a word whose last
+sample is in the last clk_samp cycle of its clk_qtr cycle.
+
+================================================== =============== ==========
+Stage                                              Cycles          clk_qtr
+================================================== =============== ==========
+Input register to framed group (FE_LATENCY)        8 clk_samp      2
+Slot registers, demapper (two stages)              3 clk_samp      0.75
+Row write on the next clk_half edge                2 clk_samp      0.5
+Row read, read register                            2 clk_qtr       1.25
+Lane merge, including the wait for a late trio     2 clk_qtr       2
+Window registers and matchers                      2 clk_qtr       2
+Sequencer, release and output register             2 clk_qtr       2
+Total                                                              12.5 of 13
+================================================== =============== ==========
+
+Measured from the last sample of the matched word, the trigger is therefore
+at most 13 clk_qtr cycles (48.9 ns) late plus that trio's deskew delay, which
+TRIG_INFO reports.
+
+Clocking
+--------
+
+clk_samp enters at the centre of the north edge. The divider's two LVT flops
+and the three bypass muxes sit beside the pin, so that the divided clocks
+start one clock-to-output and one mux after the clk_samp pin. Each clock has
+its own tree, built outward from roots beside trio 1's deskew memory. SRAM
+clock pins are taken off the tree builder's macro tree and hung on the
+register tree of their clock.
+
+=================== ========= ========= ============================
+Clock               Target    Cap       Note
+=================== ========= ========= ============================
+clk_samp insertion  300 ps    350 ps    every sink
+clk_half insertion  360 ps    420 ps    every sink, SRAM pins too
+clk_qtr insertion   360 ps    420 ps    every sink, SRAM pins too
+Skew, any pair      60 ps     80 ps     launch and capture registers
+=================== ========= ========= ============================
+
+At SS an LVT divider flop and mux take about 100 ps, so the divided trees
+need about 60 ps less insertion than the clk_samp tree to meet the 60 ps pair
+target. Clock nets are routed on M5 to M7 with double width and spacing.
+
+Clock gates are few and coarse: one on each trio's front end (closed when the
+trio is not in use) and one on the record SRAMs. Each is held open while its
+domain is in reset.
+
+Floorplan
+---------
+
+The die is set from the first synthesis at 52% starting utilisation and 1.25
+tall to 1 wide. It is fixed at RTL freeze. Data flows west to east:
+
+================== ===========================================================
+Region             Contents
+================== ===========================================================
+West strip         input registers and the three front ends, one horizontal
+                   band per trio (trio 0 south), in the order of the
+                   samp_data pins
+Centre-west        demappers and deskew writers of each trio, in its band
+Centre             the three deskew memories in one column, one per band, pins
+                   facing west
+Centre-east        lane merge, header parser, window registers, matchers,
+                   sequencer, trigger
+North-east         record SRAMs in two columns of two, pins facing west, with
+                   an 18 um channel so that the rows beside them get taps
+South-east         record writer, reader and stream; the east pins
+North              AHB slave and register bridge under the AHB pins; clock,
+                   reset and div_sync pins at the centre
+South              scan ports
+================== ===========================================================
+
+Power grid
+----------
+
+The grid is a mesh from the M1 rails through M5 and M6 straps to M8 and M9,
+with M7 straps only where vias must stack. The block's supply pins are its M9
+straps. Each SRAM's M4 supply stripes are reached by M5 straps over it. The
+SRAMs alone draw 24 mW (4 mW per deskew memory, 3 mW per record SRAM), so the
+3% static drop limit needs the whole mesh.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop. Sixteen chains of about
+500 flops are stitched by location after the first global placement, and no
+chain mixes clock domains. ASAP7's scan flop has only an inverted output, so
+the chains invert, and the scan shift test allows for it.
