@@ -72,7 +72,7 @@ package ozona_pkg;
   typedef struct packed {
     logic                    enable;
     logic                    rearm;
-    logic                    sequence;
+    logic                    a_then_b;
     logic [MATCHERS_MAX-1:0] set_a;
     logic [MATCHERS_MAX-1:0] set_b;
     logic [23:0]             timeout;
@@ -109,5 +109,40 @@ package ozona_pkg;
     logic [5:0]          fine;
     logic [TS_BITS-1:0]  cycle;
   } trig_event_t;
+
+  // deskew unit
+
+  // Sync, loss and code-error flags of one clk_half cycle of a trio, on their way from the
+  // row writer to the row reader. cycle is the own clk_qtr cycle mod 256, one bit more than
+  // the row address; high marks the second half of that cycle (sub-cycles 2 and 3). Bit 0
+  // of each flag pair is the even sub-cycle. A pair holds at most one sync word.
+  typedef struct packed {
+    logic [7:0] cycle;
+    logic       high;
+    logic [1:0] code_error;
+    logic [1:0] sync;
+    logic [1:0] loss;
+    logic [3:0] sync_phase;
+  } deskew_event_t;
+
+  // one word of an aligned row, row reader to lane merge
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  burst;
+    logic        code_error;
+    logic [5:0]  fine;
+    logic [15:0] data;
+  } deskew_word_t;
+
+  // One trio's share of an aligned row. burst and in_burst are the reader's state after the
+  // rows before this one.
+  typedef struct packed {
+    deskew_word_t [2:0] word;
+    logic               sync;
+    logic [2:0]         sync_burst;
+    logic [5:0]         sync_fine;
+    logic [2:0]         burst;
+    logic               in_burst;
+  } deskew_row_t;
 
 endpackage

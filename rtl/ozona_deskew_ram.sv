@@ -1,0 +1,26 @@
+// One trio's deskew memory, 128 rows of 64 bits, written on clk_half and read on clk_qtr
+module ozona_deskew_ram (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_ram (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .rclk      (read_clk),
+    .wdata_in  (write_data),
+    .waddr_in  (write_address),
+    .wen_in    (write_enable),
+    .wmask_in  (write_mask),
+    .wclk      (write_clk)
+  );
+
+endmodule
