@@ -1,8 +1,8 @@
 // We divide clk_samp with a two-bit counter that has no reset. clk_qtr is its inverted high bit and
 // clk_half its inverted low bit, so both rise together on every fourth clk_samp edge. div_sync loads
-// only the replica phase counter, and the divider holds at 3 (both clocks low) while it disagrees
-// with the replica, so a divided cycle can be stretched but never shortened. Each trio's front-end
-// clock has its own gate.
+// the replica phase counter. While running, the divider holds at 3 (both clocks low) while it
+// disagrees with the replica, so a divided cycle can be stretched but never shortened. Each trio's
+// front-end clock has its own gate.
 module ozona_clocks (
   input  logic       clk_samp,
   input  logic       hclk,
@@ -41,9 +41,14 @@ module ozona_clocks (
 
   assign count0 = ~half_raw;
   assign count1 = ~qtr_raw;
+  logic load;
+
+  // A div_sync during reset loads the divider at 3 outright. Nothing is clocked out of reset then,
+  // so a short divided pulse does no harm, and the divider's power-up state is cleared.
+  assign load = div_sync & rst_samp;
   assign hold = count0 & count1 & ~(replica[0] & replica[1]);
-  assign next0 = hold | ~count0;
-  assign next1 = hold | (count1 ^ count0);
+  assign next0 = load | hold | ~count0;
+  assign next1 = load | hold | (count1 ^ count0);
 
   // The divider flops take clk_samp from the pin, ahead of its tree, and drive only the muxes.
   DFFHQNx1_ASAP7_75t_L u_div0 (

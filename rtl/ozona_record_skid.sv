@@ -1,6 +1,7 @@
 // Record stream port. rec_ready is registered before use, so a record known to have moved at the
-// last edge is taken off combinationally: the port shows the second entry in the cycle after a
-// move, and the two-entry buffer shifts at the next edge.
+// last edge is taken off combinationally: the port shows the next entry in the cycle after a move,
+// and the buffer shifts at the next edge. Three entries let the stream send a record every cycle,
+// because a memory read issued now lands two edges later and the move at the next edge is unknown.
 module ozona_record_skid (
   input  logic         clk_qtr,
   input  logic         rst_qtr,
@@ -16,72 +17,81 @@ module ozona_record_skid (
   output logic [127:0] rec_data
 );
 
-  logic [1:0]        entry_valid;
-  logic [1:0][127:0] entry_data;
-  logic [1:0]        entry_bank;
-  logic [1:0]        entry_last;
-  logic              ready_seen;
-  logic              valid_shown;
-  logic              moved;
-  logic [1:0]        kept;
+  localparam int DEPTH = 3;
+
+  logic [DEPTH-1:0]        entry_valid;
+  logic [DEPTH-1:0][127:0] entry_data;
+  logic [DEPTH-1:0]        entry_bank;
+  logic [DEPTH-1:0]        entry_last;
+  logic                    ready_seen;
+  logic                    valid_shown;
+  logic                    moved;
+  logic [DEPTH-1:0]        kept_valid;
+  logic [DEPTH-1:0][127:0] kept_data;
+  logic [DEPTH-1:0]        kept_bank;
+  logic [DEPTH-1:0]        kept_last;
+  logic [1:0]              kept_count;
 
   // The record shown in the last cycle moved at the last edge.
   assign moved = ready_seen && valid_shown;
 
-  // The data reads 0 while no record is shown.
-  assign rec_valid = (moved ? entry_valid[1] : entry_valid[0]) && !rst_qtr;
-  assign rec_data = (moved ? entry_data[1] : entry_data[0]) & {128{rec_valid}};
-  assign drained = moved && entry_last[0];
-  assign drained_bank = entry_bank[0];
-
+  // entries left after the move
   always_comb begin
-    kept = entry_valid;
+    kept_valid = entry_valid;
+    kept_data = entry_data;
+    kept_bank = entry_bank;
+    kept_last = entry_last;
     if (moved) begin
-      kept = {1'b0, entry_valid[1]};
+      kept_valid = {1'b0, entry_valid[DEPTH-1:1]};
+      kept_data = {128'd0, entry_data[DEPTH-1:1]};
+      kept_bank = {1'b0, entry_bank[DEPTH-1:1]};
+      kept_last = {1'b0, entry_last[DEPTH-1:1]};
     end
   end
 
+  // The entries fill from 0 upward, so the count is the number of valid ones.
+  always_comb begin
+    kept_count = 2'd0;
+    for (int index = 0; index < DEPTH; index++) begin
+      kept_count = kept_count + 2'(kept_valid[index]);
+    end
+  end
+
+  // The data reads 0 while no record is shown.
+  assign rec_valid = kept_valid[0] && !rst_qtr;
+  assign rec_data = kept_data[0] & {128{rec_valid}};
+  assign drained = moved && entry_last[0];
+  assign drained_bank = entry_bank[0];
+
   // A read issued now is pushed one cycle later, so it must fit beside what is kept and pushed.
-  assign room = (kept == 2'b00) || (kept == 2'b01 && !push);
+  assign room = (3'(kept_count) + 3'(push)) < 3'(DEPTH);
 
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr) begin
       ready_seen <= 1'b0;
       valid_shown <= 1'b0;
-      entry_valid <= 2'b00;
-      entry_bank <= 2'b00;
-      entry_last <= 2'b00;
+      entry_valid <= '0;
+      entry_bank <= '0;
+      entry_last <= '0;
     end else begin
       ready_seen <= rec_ready;
       valid_shown <= rec_valid;
-      entry_valid <= kept;
-      entry_bank <= moved ? {1'b0, entry_bank[1]} : entry_bank;
-      entry_last <= moved ? {1'b0, entry_last[1]} : entry_last;
+      entry_valid <= kept_valid;
+      entry_bank <= kept_bank;
+      entry_last <= kept_last;
       if (push) begin
-        if (kept[0]) begin
-          entry_valid[1] <= 1'b1;
-          entry_bank[1] <= push_bank;
-          entry_last[1] <= push_last;
-        end else begin
-          entry_valid[0] <= 1'b1;
-          entry_bank[0] <= push_bank;
-          entry_last[0] <= push_last;
-        end
+        entry_valid[kept_count] <= 1'b1;
+        entry_bank[kept_count] <= push_bank;
+        entry_last[kept_count] <= push_last;
       end
     end
   end
 
   // record data needs no reset
   always_ff @(posedge clk_qtr) begin
-    if (moved) begin
-      entry_data[0] <= entry_data[1];
-    end
+    entry_data <= kept_data;
     if (push) begin
-      if (kept[0]) begin
-        entry_data[1] <= push_data;
-      end else begin
-        entry_data[0] <= push_data;
-      end
+      entry_data[kept_count] <= push_data;
     end
   end
 
