@@ -85,9 +85,11 @@ At SS an LVT divider flop and mux take about 100 ps, so the divided trees
 need about 60 ps less insertion than the clk_samp tree to meet the 60 ps pair
 target. Clock nets are routed on M5 to M7 with double width and spacing.
 
-Clock gates are few and coarse: one on each trio's front end (closed when the
-trio is not in use) and one on the record SRAMs. Each is held open while its
-domain is in reset.
+Clock gates are few and coarse: one on each trio's front end, closed when the
+trio is not in use. Each is held open while its domain is in reset, and for 15
+clk_samp cycles after its trio is disabled, so that the trio's pipeline sees
+the disable. The record SRAMs need no gate, since their chip enable is low
+whenever they are idle.
 
 Floorplan
 ---------
@@ -126,7 +128,9 @@ SRAMs alone draw 24 mW (4 mW per deskew memory, 3 mW per record SRAM), so the
 Scan
 ----
 
-Every flop but the reset synchronizers is a scan flop. Sixteen chains of about
+Every flop but the reset synchronizers and the two divider flops is a scan
+flop. The divider flops clock the divided trees, so they stay out of the
+chains. Sixteen chains of about
 500 flops are stitched by location after the first global placement, and no
 chain mixes clock domains. ASAP7's scan flop has only an inverted output, so
 the chains invert, and the scan shift test allows for it.

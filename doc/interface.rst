@@ -91,7 +91,7 @@ Address      Name              Type Reset   Fields
 0x0020       TRIG_INFO         RC   0       0 valid, 1 overrun, 3:2 trio,
                                             7:4 source, 13:8 fine position,
                                             22:16 the trio's deskew delay
-0x0024       TRIG_TIME         RO   0       31:0 aligned cycle of that trigger
+0x0024       TRIG_TIME         RO   0       31:0 aligned cycle K of that trigger
                                             (low 32 bits of the timestamp)
 0x0028       REC_STATUS        RO   0       1:0 bank 0 state, 3:2 bank 1 state,
                                             4 bank being filled
@@ -140,7 +140,16 @@ Bank states in REC_STATUS: 0 empty, 1 filling, 2 full (queued, streaming or
 held), 3 held for table reads.
 
 RC registers clear the fields that they report when they are read (TRIG_INFO's
-valid and overrun, and the counters).
+valid and overrun, and the counters). The counters saturate at their width. A
+SYNC_LOSS event in the two clk_qtr cycles between the read and the clear can be
+lost. The sticky bits of DESKEW_STATUS are cleared by ``rst_n`` only.
+
+TRIG_INFO's delay field is the trio's applied delay when the trigger is
+raised. A write of TRIG_CTRL in the cycle in which a trigger clears
+``enable`` (``rearm`` clear) wins over the clear.
+
+A table read beyond a held bank's record count returns OKAY with undefined
+data.
 
 TRIG_INFO is loaded with each trigger while its valid bit is clear. A trigger
 while it is set only sets overrun. Read TRIG_TIME before TRIG_INFO: TRIG_TIME

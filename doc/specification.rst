@@ -42,8 +42,11 @@ after each reset.
 Every ``div_sync`` restarts the time base, so every trio drops its framing and
 re-acquires, the deskew re-acquires, and a packet in progress is recorded as
 truncated. If the divider was out of phase, the divided clocks are held low
-until they are aligned. A divided cycle can then be stretched but never
-shortened, and the realignment counter counts the event.
+until the first edge ``j + 1 + 4k`` that comes at least four clk_samp edges
+after their last rising edge. A divided cycle is then stretched but never
+shortened, the count of the first clk_qtr cycle is the ``k`` of that edge
+(1 when edge ``j + 1`` was skipped), and the REALIGN counter counts the event.
+A ``div_sync`` during reset sets the divider's phase at once.
 
 Line coding
 -----------
@@ -122,7 +125,10 @@ and so on.
 
 A locked framer goes back to hunting at a symbol error and at the end of a
 burst. A partly received word is then dropped, and the trio's *loss* event
-ends its part of the packet. A locked framer does not search for the sync
+ends its part of the packet. The normal end of every burst is therefore a loss
+event too, and the SYNC_LOSS counters count bursts as well as errors. A loss
+after a packet's last word (in the fill or the post symbols) does not cut the
+packet. A locked framer does not search for the sync
 word. The time of the sync word, and of each word, is the time of its last
 symbol.
 
@@ -177,7 +183,9 @@ word's last sample. The read side reads every enabled trio in step, trio ``t``
 at ``d_t`` rows behind the trio with the latest sync word. ``d_t`` is the
 trio's deskew delay, and a word's *aligned cycle* is ``k + d_t``.
 
-In automatic mode (``deskew_program = 0``) the delays are measured:
+In automatic mode (``deskew_program = 0``) the delays are measured. The
+packet whose sync words complete the measurement is not recorded or matched,
+because its words were read before the delays were known.
 
 1. Acquisition waits until no enabled trio has seen a sync word for
    ``acq_quiet`` clk_qtr cycles (default 72).
@@ -196,9 +204,12 @@ all enabled trios, within one cycle. A packet that misses this is recorded as
 truncated, the alignment error flag is raised, and acquisition starts again.
 In programmed mode (``deskew_program = 1``) the delays are the register values
 and no alignment error restarts acquisition. A delay above 100 is taken as 100.
+A change of the applied delays takes effect at once, and a packet in progress
+is then recorded as truncated.
 
 ``deskew_restart``, a ``div_sync``, a change of ``lanes`` or ``deskew_program``,
-and ``acq_enable`` going low all restart acquisition. No packet is recorded or
+and ``acq_enable`` going low all restart acquisition. A write of CTRL that
+changes only ``rec_enable``, ``rec_hold`` or the W1 bits does not. No packet is recorded or
 matched while the deskew is not locked.
 
 At 4.0 Gsym/s, 1,024 UI is 68 clk_qtr cycles, within the 100-cycle range.
@@ -223,13 +234,15 @@ Header
 Each of the up to six header copies (two per trio) is checked against its
 CRC. The packet's header is the first copy with a good CRC, in the order trio
 0 copy 1, trio 0 copy 2, trio 1 copy 1, and so on. If no copy is good, the
-packet has no header, is not matched, and ends at the first loss event of
-trio 0 (its record has the header flag clear).
+packet has no header and is not matched. It ends at its first loss event, and
+its record has the header flag clear, the truncated flag set, the payload CRC
+flag clear, a footer of 0, and the bad-copy count of the copies whose three
+words arrived.
 
 Matchers and trigger
 --------------------
 
-There are ``MATCHERS`` matchers (8 in this build, 4 to 12 by parameter). Each
+There are ``MATCHERS`` matchers (6 in this build, 4 to 12 by parameter). Each
 has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
 ``((key ^ value) & mask) == 0``.
 
@@ -250,7 +263,9 @@ cycles after the arming match's is an event. A later ``set_a`` match restarts
 the window. A ``set_b`` match in the arming cycle, or more than ``timeout``
 cycles after it, is no event, and the sequencer then waits for ``set_a``
 again. A ``set_b`` match exactly ``timeout`` cycles after the arming match is
-an event.
+an event. After an event the sequencer stays armed, so a further ``set_b``
+match inside the same window is another event. Within one matched word a
+``set_b`` match is judged before a ``set_a`` match.
 
 While ``trig_enable`` is set, an event in aligned cycle ``K`` raises
 ``trig_valid`` for the single clk_qtr cycle ``K + 13``. With several events in
@@ -288,15 +303,18 @@ Bits       Field
 127:121    0
 ========== =================================================================
 
-The record table has two banks of 256 records. The writer fills one bank.
+The record table has two banks of 256 records. After reset the writer fills
+bank 0 first. With ``rec_enable`` clear, records are dropped and not counted
+as overflow.
 When it is full, or ``flush`` is written while it holds records, the bank is
 handed to the reader and the writer moves to the other bank if that bank is
 empty. If it is not, the writer keeps its full bank, drops each new record
 and counts it as an overflow, until the other bank is empty.
 
-The reader takes the full banks in the order they filled. With ``hold``
-clear it sends their records on the record stream, in write order, and the
-bank is empty after the last one. With ``hold`` set it holds the bank for AHB
+The reader takes the full banks in the order they filled. ``rec_hold`` is
+looked at when the reader takes a bank. With it clear the reader sends the
+bank's records on the record stream, in write order, and the bank is empty
+once the last one has moved. With ``hold`` set it holds the bank for AHB
 table reads until software writes its release bit, and the bank is then
 empty. AHB table reads of a bank that is not held get an ERROR response, so
 the stream and the table never read one bank at the same time.
@@ -304,7 +322,9 @@ the stream and the table never read one bank at the same time.
 The record stream is valid/ready on clk_qtr. A record moves at a rising edge
 of clk_qtr at which ``rec_valid`` and ``rec_ready`` are both high. Once
 ``rec_valid`` is high it stays high, with ``rec_data`` unchanged, until the
-record moves. At most one record is written and one is sent per clk_qtr cycle.
+record moves. At most one record is written and one is sent per clk_qtr cycle,
+and with ``rec_ready`` held high a bank's records leave one in every clk_qtr
+cycle.
 
 Throughput
 ----------

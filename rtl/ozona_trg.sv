@@ -1,6 +1,6 @@
 // OZONA-TRG top level: clocks, resets, the three datapath groups, records, registers and AHB
 module ozona_trg #(
-  parameter int MATCHERS = 8
+  parameter int MATCHERS = 6
 ) (
   // clocks, resets and time base
   input  logic         clk_samp,
