@@ -20,6 +20,11 @@ router_names_found = ! grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.| does no
 # Simulator: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# Simulator in four states with the kit's cell models, whose specify blocks are left out:
+# $(call simulate_cells,FILE_LIST,TOP,SEED)
+SIM_THREADS := 4
+simulate_cells = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(SIM_THREADS)
+
 # Equivalence: reference from the RTL without the scan outputs, then the proof in FOLDER,
 # whose inputs lie in FOLDER/in (the checker refuses links and inputs beside its job).
 # $(call equivalence_reference,FOLDER,RTL_FILES)
@@ -34,3 +39,11 @@ equivalence_check = cd $$(realpath $(1)) && eqcheck --config job.yaml
 
 comma := ,
 space := $(empty) $(empty)
+
+# GDS merge in KLayout: $(call gds_merge,DEF,GDS), with the file lists of flow/flow.mk
+gds_merge = klayout -zz -rd tech_file=$(GDS_TECH) -rd def_file=$(1) -rd out_file=$(2) \
+	-rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	-r flow/gds_merge.py
+
+# Layout picture in OpenROAD, which reads the router's DEF: $(call layout_picture,SCRIPT)
+layout_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(1)
