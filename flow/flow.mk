@@ -1,4 +1,4 @@
-# Synthesis and layout through placement, included by the top Makefile
+# Synthesis, layout stages, layout checks and hand-off views, included by the top Makefile
 
 include tools/tools.mk
 
@@ -110,3 +110,110 @@ equiv: $(FLOW_DIR)/8_stitch.odb flow/equiv_netlist.tcl
 		|| { tail -30 $(FLOW_LOGS)/equiv_reference.log; exit 1; }
 	$(call equivalence_job,$(EQUIV_DIR))
 	$(call equivalence_check,$(EQUIV_DIR))
+
+# Clock trees, repair, routing and the final database
+$(eval $(call layout_stage,10_cts,cts,$(FLOW_DIR)/9_place.odb))
+$(eval $(call layout_stage,11_repair,repair,$(FLOW_DIR)/10_cts.odb))
+$(eval $(call layout_stage,12_groute,groute,$(FLOW_DIR)/11_repair.odb))
+$(eval $(call layout_stage,13_route,route,$(FLOW_DIR)/12_groute.odb))
+$(eval $(call layout_stage,14_eco,eco,$(FLOW_DIR)/13_route.odb $(FLOW_DIR)/spef/13_route.spef))
+$(eval $(call layout_stage,15_final,final,$(FLOW_DIR)/14_eco.odb))
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/15_final.odb
+	@test -f $@
+
+# Setup and hold by clock at both corners, behind the tree
+# $(1) stage database
+define tree_report
+$(FLOW_DIR)/$(1)_timing.stamp: $(FLOW_DIR)/$(1).odb flow/timing_report.tcl $(FLOW_COMMON) flow_always
+	$$(call flow_stamp,$$@,$(FLOW_DIR)/$(1).odb flow/timing_report.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/$(1).timing: $(FLOW_DIR)/$(1)_timing.stamp
+	FLOW_STAGE=$(1) $$(call route_stage,flow/timing_report.tcl) > $(FLOW_LOGS)/$(1)_timing.log 2>&1 \
+		|| { tail -30 $(FLOW_LOGS)/$(1)_timing.log; exit 1; }
+	head -26 $$@
+endef
+
+$(eval $(call tree_report,11_repair))
+$(eval $(call tree_report,12_groute))
+$(eval $(call tree_report,13_route))
+$(eval $(call tree_report,15_final))
+
+# The ECO stage reads the routed stage's extraction
+$(FLOW_DIR)/spef/13_route.spef: $(FLOW_DIR)/13_route.timing
+	@test -f $@
+
+.PHONY: cts route final gds views layout-checks picture
+
+cts: $(FLOW_DIR)/11_repair.timing
+
+route: $(FLOW_DIR)/12_groute.timing $(FLOW_DIR)/13_route.timing
+	grep -E '^Total ' $(FLOW_LOGS)/groute.log | tail -1
+	grep -E 'DRT-0199' $(FLOW_LOGS)/route.log | tail -1
+
+final: $(FLOW_DIR)/11_repair.timing $(FLOW_DIR)/12_groute.timing $(FLOW_DIR)/15_final.timing layout-checks
+
+# GDS: the final DEF streamed with the kit's cell layouts. The SRAMs ship no layout
+# and stay as the abstracts of their LEF views.
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_TECH := $(KIT)/KLayout/asap7.lyt
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py tools/tools.mk
+	$(call gds_merge,$(FLOW_DIR)/final.def,$@) > $(FLOW_LOGS)/gds.log 2>&1 \
+		|| { tail -30 $(FLOW_LOGS)/gds.log; exit 1; }
+	tail -3 $(FLOW_LOGS)/gds.log
+
+gds: $(FLOW_DIR)/final.gds
+
+# Project checks on the final database
+CHECK_DIR := $(FLOW_DIR)/checks
+layout-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/15_final.odb
+	mkdir -p $(CHECK_DIR)
+	FLOW_STAGE=15_final CHECK_DIR=$(CHECK_DIR)/clock_tree $(call route_stage,checks/clock_tree.tcl) \
+		> $(FLOW_LOGS)/clock_tree_check.log 2>&1 || { tail -30 $(FLOW_LOGS)/clock_tree_check.log; exit 1; }
+	python3 checks/clock_tree.py --sinks $(CHECK_DIR)/clock_tree/sinks.tsv --graph $(CHECK_DIR)/clock_tree/graph.tsv \
+		--report $(CHECK_DIR)/clock_tree.txt
+	python3 checks/slvt_share.py --def $(FLOW_DIR)/final.def --report $(CHECK_DIR)/slvt_share.txt
+	python3 checks/utilisation.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/synth/ozona_trg.v \
+		--report $(CHECK_DIR)/utilisation.txt
+
+# Hand-off views
+# The Liberty views are written from constraints without set_driving_cell, because
+# the model would otherwise count the port driver into every arc.
+VIEWS_DIR := build/views
+views: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v flow/views_layout.tcl flow/views_liberty.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_undriven.sdc
+	VIEWS_DIR=$(VIEWS_DIR) $(call route_stage,flow/views_layout.tcl) > $(FLOW_LOGS)/views_layout.log 2>&1 \
+		|| { tail -30 $(FLOW_LOGS)/views_layout.log; exit 1; }
+	for corner in slow fast; do \
+		VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(call route_stage,flow/views_liberty.tcl) \
+			> $(FLOW_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	rm $(VIEWS_DIR)/func_undriven.sdc
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/ozona_trg.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/ozona_trg.v
+	ls -l $(VIEWS_DIR)
+
+# Layout picture for the README
+picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	$(call layout_picture,flow/picture.tcl) > $(FLOW_LOGS)/picture.log 2>&1 \
+		|| { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
+	ls -l doc/layout.png
+
+# Each project check fails on its bad input
+.PHONY: checks-test
+checks-test:
+	python3 checks/clock_tree.py --sinks tests/cases/clock_tree_bad/sinks.tsv \
+		--graph tests/cases/clock_tree_bad/graph.tsv > $(FLOW_LOGS)/clock_tree_bad.log || true
+	grep -q '^FAIL skew clk_samp ' $(FLOW_LOGS)/clock_tree_bad.log
+	python3 checks/slvt_share.py --def tests/cases/slvt_share_bad/cells.def > $(FLOW_LOGS)/slvt_share_bad.log || true
+	grep -q '^FAIL slvt share' $(FLOW_LOGS)/slvt_share_bad.log
+	python3 checks/utilisation.py --def tests/cases/utilisation_bad/cells.def \
+		--netlist tests/cases/utilisation_bad/netlist.v > $(FLOW_LOGS)/utilisation_bad.log || true
+	grep -q '^FAIL utilisation' $(FLOW_LOGS)/utilisation_bad.log
+	@echo "checks-test: each check failed on its bad input"

@@ -5,6 +5,7 @@ set design ozona_trg
 set flow_dir build/flow
 set netlist $flow_dir/synth/ozona_trg.v
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads 8
 
@@ -19,6 +20,18 @@ foreach vt {RVT LVT SLVT} {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set macro_libs [lmap name $macro_names { string cat $platform_dir/lib/NLDM/$name.lib }]
+# Fast corner for hold; the SRAMs have their typical view at both corners
+# The kit holds two releases of the fast RVT SIMPLE view; the dates pick the one
+# that matches the other groups.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+        lassign [split $group _] name date
+        lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_${name}_${vt}_FF_nldm_$date.lib.gz
+    }
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
 # The same cells as in synthesis: no scan cells or clock gates by repair, and no cell
 # whose flop lacks a scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG*}
@@ -98,3 +111,40 @@ set repair_cap_margin 10
 set max_fanout 32
 set signal_layers M2-M7
 set clock_wire_layer M5
+
+# Clock trees
+set clock_buffers {
+    BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set divider_clock_buffer BUFx4f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_trunk_layers M5-M7
+# Double spacing at the least width: the kit's width tables have no double width
+# (M5 takes 0.024, then 0.12), so the router would write a wider rule back as taper.
+set clock_rule_width *1
+set clock_rule_spacing *2
+# Buffers that delay the clk_samp tree to the divided clocks, and about what each adds
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_step 15
+set clock_delay_steps 6
+# SRAM clock pins, hung on their register trees after the tree is built
+set sram_clock_pins {fakeregfile_128x64 {wclk rclk} fakeram_256x64 clk}
+
+# Repair behind the tree
+set port_buffer BUFx4f_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 10
+
+# Global routing
+# Share of each layer's tracks held back from the global router
+set route_adjustment 0.1
+
+# Fill, plain fillers only: decaps added after routing can break spacing to wires.
+# Every threshold needs its own, to continue the implant of its neighbours.
+set fill_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
