@@ -41,14 +41,22 @@ module ozona_clocks (
 
   assign count0 = ~half_raw;
   assign count1 = ~qtr_raw;
+  logic sync_seen;
   logic load;
 
-  // A div_sync during reset loads the divider at 3 outright. Nothing is clocked out of reset then,
-  // so a short divided pulse does no harm, and the divider's power-up state is cleared.
-  assign load = div_sync & rst_samp;
+  // div_sync is registered on the clock tree first, so that no port feeds the divider flops,
+  // which are clocked ahead of the tree.
+  always_ff @(posedge clk_samp) begin
+    sync_seen <= div_sync;
+  end
+
+  // A div_sync during reset loads the divider at 0 one edge later, on the replica's grid. Nothing
+  // is clocked out of reset then, so a short divided cycle does no harm, and the divider's
+  // power-up state is cleared.
+  assign load = sync_seen & rst_samp;
   assign hold = count0 & count1 & ~(replica[0] & replica[1]);
-  assign next0 = load | hold | ~count0;
-  assign next1 = load | hold | (count1 ^ count0);
+  assign next0 = ~load & (hold | ~count0);
+  assign next1 = ~load & (hold | (count1 ^ count0));
 
   // The divider flops take clk_samp from the pin, ahead of its tree, and drive only the muxes.
   DFFHQNx1_ASAP7_75t_L u_div0 (
