@@ -83,7 +83,14 @@ Skew, any pair      60 ps     80 ps     launch and capture registers
 
 At SS an LVT divider flop and mux take about 100 ps, so the divided trees
 need about 60 ps less insertion than the clk_samp tree to meet the 60 ps pair
-target. Clock nets are routed on M5 to M7 with double width and spacing.
+target. In practice the divided trees came out shorter than that, and a chain
+of four LVT buffers at the clk_samp root delays its tree to meet them: before
+it the worst crossing pair was 66 ps apart, after it 37 ps. The divider flops
+get one LVT buffer of their own from the clk_samp pin.
+
+Clock trunks are routed on M5 to M7 with double spacing. ASAP7's width table
+has no double width on M5 (it allows 0.024 um and then 0.12 um), so the rule
+keeps the least width. Leaf clock nets stay on the signal layers.
 
 Clock gates are few and coarse: one on each trio's front end, closed when the
 trio is not in use. Each is held open while its domain is in reset, and for 15
@@ -115,6 +122,11 @@ North              AHB slave and register bridge under the AHB pins; clock,
                    reset and div_sync pins at the centre
 South              scan ports
 ================== ===========================================================
+
+The register files' M4 obstruction stops short of their pins, and the router
+then dropped vias onto the macros' own supply stripes (1,136 violations at
+the first detailed route). Global routing therefore blocks M5 over the pin
+column of each such macro, which brought the count to 0.
 
 Power grid
 ----------

@@ -208,6 +208,7 @@ picture: $(FLOW_DIR)/final.def flow/picture.tcl
 # Each project check fails on its bad input
 .PHONY: checks-test
 checks-test:
+	mkdir -p $(FLOW_LOGS)
 	python3 checks/clock_tree.py --sinks tests/cases/clock_tree_bad/sinks.tsv \
 		--graph tests/cases/clock_tree_bad/graph.tsv > $(FLOW_LOGS)/clock_tree_bad.log || true
 	grep -q '^FAIL skew clk_samp ' $(FLOW_LOGS)/clock_tree_bad.log

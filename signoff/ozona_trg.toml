@@ -69,3 +69,9 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in shift mode the resets are held inactive and every register runs on clk_samp"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes single accesses, so NONSEQ and SEQ are handled alike, as are IDLE and BUSY: only htrans[1] decides"

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run that reached a new stage or decided something. Setup is the
+worst slack at SS with 5% OCV (clk_samp, clk_half, clk_qtr), hold the worst at
+FF. Before the clock tree the clocks are ideal. The flow's own figures come
+from its stage reports in ``build/flow``; the sign-off figures from
+``signoff run`` with its own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cells, utilisation
+   * - synth-1
+     - MATCHERS 8, before 0449849
+     - synthesis
+     - -84 (estimate)
+     - -3,261 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 54,642 cells
+   * - place-1
+     - MATCHERS 8, before 0449849
+     - detailed placement
+     - +160 / +444 / +341
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 51,232 cells, 57.5%
+   * - route-1
+     - 0449849, MATCHERS 8
+     - detailed route
+     - +78 / +273 / +192
+     - 0
+     - +9.2
+     - 3 tracks
+     - 0
+     - 58.8%
+   * - route-2
+     - 7540289, MATCHERS 6
+     - detailed route, GDS; sign-off slack, electrical, clocks
+     - +125 / +299 / +212 (sign-off +124)
+     - 0
+     - +6.8 (sign-off +5.2)
+     - 0
+     - 0
+     - 49,671 cells, 59.0%
+   * - route-3
+     - 4096d14
+     - detailed route, GDS, views; whole sign-off
+     - +132 / +259 / +236
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 49,731 cells, 59.1%
+
+Records
+-------
+
+- :doc:`2026-12-20-first-synthesis`: the cell count and MATCHERS = 6.
+- :doc:`2026-12-20-four-state-reset`: the divider's unknown start in four-state
+  simulation.
+- :doc:`2026-12-20-port-skew`: the divider flops as port registers of
+  div_sync.
