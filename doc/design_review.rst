@@ -98,22 +98,26 @@ First review
      - LVT divider flops, muxes and clock buffers; targets of 360 ps divided and
        300 ps on clk_samp; the divider beside the north clock and div_sync
        pins; the replica phase counter feeds the logic.
-     - The routed insertion and skew report against the caps; div_sync setup
-       in the func mode timing at SS.
+     - The routed insertion and skew report against the caps
+       (``checks/clock_tree`` on route-3: 310.6, 315.0 and 333.3 ps, worst pair
+       46.1 ps); div_sync setup in the func mode timing at SS (whole sign-off
+       of route-3, slack passed).
    * - 9
      - Generated clocks on the bypass muxes keep their division in shift, and
        a scan_en held in every mode is untimed.
      - moderate
      - The shift constraints declare clk_samp alone. scan_en is held by case
        analysis in func only and is timed in shift.
-     - Sign-off in mode shift: sdc, constrained and slack.
+     - Sign-off in mode shift: sdc, constrained and slack, all passed in the
+       whole sign-off of route-3 (shift hold +11.2 ps at FF).
    * - 10
      - A 12 um channel between the record SRAM columns got no taps, and the
        clock root sat on trio 1's deskew memory.
      - moderate
      - An 18 um channel, and the tree roots beside that memory.
      - The floorplan check and the early sign-off run's tap rule on the
-       placed design.
+       placed design (CI), and the placement check of the whole sign-off of
+       route-3, which passed.
    * - 11
      - The cell limit of 100,000 lets synthesis reach 150,000 cells.
      - moderate
