@@ -64,6 +64,15 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 49,731 cells, 59.1%
+   * - route-4
+     - 4096d14, grid of f9e9985
+     - detailed route, GDS, views; whole sign-off: PASS
+     - +138 / +259 / +202 (sign-off +144.1)
+     - 0
+     - +9.2 (sign-off +9.8)
+     - 0
+     - 0
+     - 49,724 cells, 59.1%
 
 Records
 -------
@@ -73,3 +82,9 @@ Records
   simulation.
 - :doc:`2026-12-20-port-skew`: the divider flops as port registers of
   div_sync.
+- :doc:`2026-12-20-signoff-route3`: the first whole sign-off, its three failed
+  checks and their fixes.
+- :doc:`2026-12-20-signoff-route4`: the whole sign-off that passed.
+
+``signoff.csv`` holds the main figures of route-4, written by ``signoff run
+--record``.
