@@ -131,8 +131,10 @@ column of each such macro, which brought the count to 0.
 Power grid
 ----------
 
-The grid is a mesh from the M1 rails through M5 and M6 straps to M8 and M9,
-with M7 straps only where vias must stack. The block's supply pins are its M9
+The grid is a mesh from the M1 rails, doubled by M2 rails, through M5 and M6
+straps to M8 and M9, with M7 straps only where vias must stack. The straps land
+on the M2 rails, so that every V1 of the grid has an M2 end cap (without the
+M2 rails the deck's V1 corner spacing failed beside signal vias). The block's supply pins are its M9
 straps. Each SRAM's M4 supply stripes are reached by M5 straps over it. The
 SRAMs alone draw 24 mW (4 mW per deskew memory, 3 mW per record SRAM), so the
 3% static drop limit needs the whole mesh.
