@@ -22,7 +22,9 @@ View                         Contents
                              cells, with the clock latencies of the routed tree
 ``ozona_trg.v``              the final netlist
 ``ozona_trg.spef``           extracted parasitics
-``func.sdc``, ``shift.sdc``  the constraints of each mode
+``ozona_trg_func.sdc``       the functional constraints, with the port budgets
+                             taken against the routed clock arrivals
+``ozona_trg_shift.sdc``      the scan shift constraints, the same way
 ============================ =================================================
 
 Clocks and start-up

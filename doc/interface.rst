@@ -75,44 +75,44 @@ All registers are 32 bits, in the clk_qtr domain, and reset by ``rst_n``.
 Bits not listed read 0 and ignore writes. RW fields read back what was
 written. W1 bits act when written with 1 and read 0.
 
-============ ================= ==== ======= ====================================
-Address      Name              Type Reset   Fields
-============ ================= ==== ======= ====================================
+============ ================= ==== ========== ====================================
+Address      Name              Type Reset      Fields
+============ ================= ==== ========== ====================================
 0x0000       ID                RO   0x4F5A0100 block identifier
 0x0004       CTRL              RW   0x0000030B see below
-0x0008       DESKEW_SET        RW   0       22:16 d2, 14:8 d1, 6:0 d0
-0x000C       DESKEW_STATUS     RO   0       22:0 as DESKEW_SET (applied delays),
-                                            24 locked, 25 out of range (sticky),
-                                            26 alignment error (sticky)
-0x0010       ACQ_QUIET         RW   72      7:0 quiet window in clk_qtr cycles
-0x0014       TRIG_CTRL         RW   0       0 enable, 1 rearm, 2 sequence
-0x0018       TRIG_SETS         RW   0       11:0 set_a, 27:16 set_b
-0x001C       TRIG_TIMEOUT      RW   0       23:0 timeout in clk_qtr cycles
-0x0020       TRIG_INFO         RC   0       0 valid, 1 overrun, 3:2 trio,
-                                            7:4 source, 13:8 fine position,
-                                            22:16 the trio's deskew delay
-0x0024       TRIG_TIME         RO   0       31:0 aligned cycle K of that trigger
-                                            (low 32 bits of the timestamp)
-0x0028       REC_STATUS        RO   0       1:0 bank 0 state, 3:2 bank 1 state,
-                                            4 bank being filled
-0x002C       REC_COUNT         RO   0       8:0 records in bank 0,
-                                            24:16 records in bank 1
-0x0030       REC_RELEASE       W1   0       0 release bank 0, 1 release bank 1
-0x0034       OVERFLOW          RC   0       15:0 dropped records (saturating)
-0x0038       SYNC_LOSS         RC   0       7:0, 15:8, 23:16 loss events of
-                                            trio 0, 1, 2 (saturating)
-0x003C       PACKETS           RO   0       31:0 records written (wraps)
-0x0040       REALIGN           RC   0       7:0 div_sync realignments
-0x0100+32m   MATCH_MODE m      RW   0       1:0 mode (0 off, 1 header,
-                                            2 payload, 3 off)
-0x0104+32m   MATCH_VALUE_LO m  RW   0       value 31:0
-0x0108+32m   MATCH_VALUE_HI m  RW   0       value 63:32
-0x010C+32m   MATCH_MASK_LO m   RW   0       mask 31:0
-0x0110+32m   MATCH_MASK_HI m   RW   0       mask 63:32
-0x8000       TABLE             RO           bank 0 records: record r word w at
-                                            0x8000 + 16r + 4w
-0x9000       TABLE             RO           bank 1 records, the same way
-============ ================= ==== ======= ====================================
+0x0008       DESKEW_SET        RW   0          22:16 d2, 14:8 d1, 6:0 d0
+0x000C       DESKEW_STATUS     RO   0          22:0 as DESKEW_SET (applied delays),
+                                               24 locked, 25 out of range (sticky),
+                                               26 alignment error (sticky)
+0x0010       ACQ_QUIET         RW   72         7:0 quiet window in clk_qtr cycles
+0x0014       TRIG_CTRL         RW   0          0 enable, 1 rearm, 2 sequence
+0x0018       TRIG_SETS         RW   0          11:0 set_a, 27:16 set_b
+0x001C       TRIG_TIMEOUT      RW   0          23:0 timeout in clk_qtr cycles
+0x0020       TRIG_INFO         RC   0          0 valid, 1 overrun, 3:2 trio,
+                                               7:4 source, 13:8 fine position,
+                                               22:16 the trio's deskew delay
+0x0024       TRIG_TIME         RO   0          31:0 aligned cycle K of that trigger
+                                               (low 32 bits of the timestamp)
+0x0028       REC_STATUS        RO   0          1:0 bank 0 state, 3:2 bank 1 state,
+                                               4 bank being filled
+0x002C       REC_COUNT         RO   0          8:0 records in bank 0,
+                                               24:16 records in bank 1
+0x0030       REC_RELEASE       W1   0          0 release bank 0, 1 release bank 1
+0x0034       OVERFLOW          RC   0          15:0 dropped records (saturating)
+0x0038       SYNC_LOSS         RC   0          7:0, 15:8, 23:16 loss events of
+                                               trio 0, 1, 2 (saturating)
+0x003C       PACKETS           RO   0          31:0 records written (wraps)
+0x0040       REALIGN           RC   0          7:0 div_sync realignments
+0x0100+32m   MATCH_MODE m      RW   0          1:0 mode (0 off, 1 header,
+                                               2 payload, 3 off)
+0x0104+32m   MATCH_VALUE_LO m  RW   0          value 31:0
+0x0108+32m   MATCH_VALUE_HI m  RW   0          value 63:32
+0x010C+32m   MATCH_MASK_LO m   RW   0          mask 31:0
+0x0110+32m   MATCH_MASK_HI m   RW   0          mask 63:32
+0x8000       TABLE             RO              bank 0 records: record r word w at
+                                               0x8000 + 16r + 4w
+0x9000       TABLE             RO              bank 1 records, the same way
+============ ================= ==== ========== ====================================
 
 Matcher ``m`` runs from 0 to ``MATCHERS - 1``. The matcher rows of a matcher
 that this build does not have are unmapped. Word ``w`` of a record is its bits

@@ -46,7 +46,8 @@ until the first edge ``j + 1 + 4k`` that comes at least four clk_samp edges
 after their last rising edge. A divided cycle is then stretched but never
 shortened, the count of the first clk_qtr cycle is the ``k`` of that edge
 (1 when edge ``j + 1`` was skipped), and the REALIGN counter counts the event.
-A ``div_sync`` during reset sets the divider's phase at once.
+A ``div_sync`` during reset sets the divider's phase directly, without
+waiting for alignment, so the divider's power-up state is cleared.
 
 Line coding
 -----------
