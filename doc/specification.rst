@@ -141,6 +141,14 @@ Seven symbols ``d0 .. d6`` (``d0`` received first) give the value
 higher value is a code error, and the word is passed on as its value modulo
 65,536 with a code-error flag.
 
+Note that this radix-5 demapping is the design's own. The C-PHY mapper's own
+table of 16-bit words to seven symbols was not at hand when the specification
+was written, so words from a real C-PHY transmitter would decode differently.
+The demapping is one module (``ozona_demapper``), two stages deep, and the
+model's ``coding`` module holds the same rule, so both change in one place
+each. The header layout and the striping of payload words across the trios
+above follow CSI-2 in outline, not bit for bit, for the same reason.
+
 Packets
 -------
 
