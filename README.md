@@ -27,6 +27,21 @@ RTL freeze is declared at commit 4096d14. The outline (52% starting
 utilisation, 1.25 to 1) is fixed from there, and a later RTL change needs a
 reason from a report, a review or a failing test.
 
+Open, and not covered by the sign-off:
+
+- The seven-symbol demapping is the design's own radix-5 rule, and the header
+  layout follows CSI-2 only in outline (see the specification, Demapping).
+- Three of the 30 mutants over all modules and one of the 20 in control logic
+  survive, above the bars; each needs a stimulus that no port can time closely
+  enough, or changes power only. They are listed in
+  [runs/2026-12-20-mutants.rst](runs/2026-12-20-mutants.rst).
+- In zero-delay simulation a divided-clock register sees the value that a
+  clk_samp register launches on the same edge, which silicon does not. Every
+  clk_samp to divided-clock crossing is therefore built so that its value is
+  stable at the shared edge, and only timing analysis checks those paths.
+- The DRC deck ran on 48 of the die's 238 windows, as the sign-off command
+  samples them.
+
 The design is one flat level, so sign-off's own timing is already flat timing.
 The SRAMs have typical-only timing views, so every path through them is an
 estimate with a 10% derate. `signoff/pending` holds one item of the project's
