@@ -82,6 +82,7 @@ Records
   simulation.
 - :doc:`2026-12-20-port-skew`: the divider flops as port registers of
   div_sync.
+- :doc:`2026-12-20-mutants`: the mutant figures and the survivors left.
 - :doc:`2026-12-20-signoff-route3`: the first whole sign-off, its three failed
   checks and their fixes.
 - :doc:`2026-12-20-signoff-route4`: the whole sign-off that passed.
