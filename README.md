@@ -105,10 +105,13 @@ It runs the model's unit tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 global placement with its checks, the floorplan check, the early sign-off run
 on the placed design, the equivalence proof of that netlist against the RTL,
-the four-state reset simulation and the scan shift simulation.
+and the four-state reset simulation. It also shows the four-state run and the
+layout checks failing on their bad inputs. It takes about 14 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks. `make views` builds the hand-off
+project's own checks (the scan shift simulation on the final netlist, the
+four-state reset, the clock, SLVT and utilisation checks) and the whole
+sign-off. `make views` builds the hand-off
 set (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views`.
 
 `build/` is a working folder and is never committed.
