@@ -199,10 +199,12 @@ views: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v flow/view
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/ozona_trg.v
 	ls -l $(VIEWS_DIR)
 
-# Layout picture for the README
-picture: $(FLOW_DIR)/final.def flow/picture.tcl
-	$(call layout_picture,flow/picture.tcl) > $(FLOW_LOGS)/picture.log 2>&1 \
-		|| { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
+# Layout picture for the README, drawn in KLayout
+picture: $(FLOW_DIR)/final.def flow/picture.py
+	mkdir -p $(FLOW_LOGS)
+	python3 flow/picture.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --out doc/layout.png \
+		> $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
+	cat $(FLOW_LOGS)/picture.log
 	ls -l doc/layout.png
 
 # Each project check fails on its bad input
