@@ -9,6 +9,7 @@ PYTHON ?= python3
 EARLY_STAGE ?= 8_stitch
 
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -27,11 +28,11 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # What CI runs on every landing
-test: model-test cases-check bench-check four-state four-state-bad checks-test ci-place early equiv
+test: model-test cases-check bench-check four-state four-state-bad checks-test clock-tree-bad ci-place crossings-bad early equiv
 
 # Full sign-off from a clean checkout: every layout stage to GDS and the views, the
 # project's own checks on the final design, then the sign-off command
-signoff: final gds views picture
+signoff: final gds views picture crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) four-state
 	signoff run $(SIGNOFF_CONFIG)

@@ -12,6 +12,8 @@ INSERTION_CAP = {"clk_samp": 350.0, "clk_half": 420.0, "clk_qtr": 420.0}
 SKEW_CAP = 80.0
 # Clocks of one root; hclk meets them only through the synchronized bridge
 SYNCHRONOUS = {"clk_samp", "clk_half", "clk_qtr"}
+KINDS = ("register", "macro", "gate")
+WORST = 3
 
 KIT_LIBS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
 
@@ -55,7 +57,7 @@ def read_sinks(path):
             raise CheckError(f"{path}: unexpected header {header}")
         for number, line in enumerate(text, 2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7 or fields[6] not in ("register", "macro"):
+            if len(fields) != 7 or fields[6] not in KINDS:
                 raise CheckError(f"{path}:{number}: cannot parse {line!r}")
             instance, pin, master, clock, late, early, kind = fields
             if "," in clock or not clock:
@@ -88,156 +90,297 @@ def read_graph(path):
     return pins_of, masters
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--sinks", required=True)
-    parser.add_argument("--graph", required=True)
-    parser.add_argument("--report", help="file for the figures")
-    args = parser.parse_args()
+class Tree:
+    """Clock networks, sources, and the launch units that reach each capture, from the netlist."""
 
-    sinks = read_sinks(args.sinks)
-    pins_of, masters = read_graph(args.graph)
+    def __init__(self, sinks, pins_of, masters):
+        self.pins_of = pins_of
+        self.masters = masters
+        clock_pins = collections.defaultdict(set)
+        for instance, pin in sinks:
+            clock_pins[instance].add(pin)
+        self.clock_pins = clock_pins
+        gates = {instance for (instance, pin), sink in sinks.items() if sink["kind"] == "gate"}
+        sequential = set(clock_pins) - gates
 
-    clock_pins = collections.defaultdict(set)
-    for instance, pin in sinks:
-        clock_pins[instance].add(pin)
-    sequential = set(clock_pins)
+        drivers = {}
+        for instance, pins in pins_of.items():
+            for pin, direction, net in pins:
+                if direction == "out":
+                    if net in drivers:
+                        raise CheckError(f"net {net} has two drivers")
+                    drivers[net] = (instance, pin)
 
-    drivers = {}
-    loads = collections.defaultdict(list)
-    for instance, pins in pins_of.items():
-        for pin, direction, net in pins:
-            if direction == "out":
-                if net in drivers:
-                    raise CheckError(f"net {net} has two drivers")
-                drivers[net] = (instance, pin)
-            else:
-                loads[net].append((instance, pin))
+        # Clock networks: every net from which a register clock pin is reached through
+        # logic. A register that drives one (a divider flop) is a source, not a sink.
+        clock_nets = set()
+        work = [net for instance in clock_pins for pin, direction, net in pins_of[instance]
+                if pin in clock_pins[instance]]
+        while work:
+            net = work.pop()
+            if net in clock_nets:
+                continue
+            clock_nets.add(net)
+            driver = drivers.get(net)
+            if driver and driver[0] not in sequential and not driver[0].startswith("PIN "):
+                # A clock gate passes its clock alone; its enable is data.
+                gate = driver[0] in gates or masters[driver[0]].startswith("ICG")
+                work.extend(n for p, d, n in pins_of[driver[0]]
+                            if d == "in" and (not gate or p in clock_pins[driver[0]] or p == "CLK"))
+        self.clock_nets = clock_nets
+        self.sources = {instance for instance in sequential
+                        if any(d == "out" and n in clock_nets for p, d, n in pins_of[instance])}
+        self.registers = sequential - self.sources
+        self.macro_pins = macro_clock_pins(sorted({sink["master"] for sink in sinks.values()
+                                                   if sink["kind"] == "macro"}))
 
-    # Clock networks: every net from which a register clock pin is reached through
-    # logic. A register that drives one (a divider flop) is a source, not a sink.
-    clock_nets = set()
-    work = [net for instance in sequential for pin, direction, net in pins_of[instance]
-            if pin in clock_pins[instance]]
-    while work:
-        net = work.pop()
-        if net in clock_nets:
-            continue
-        clock_nets.add(net)
-        driver = drivers.get(net)
-        if driver and driver[0] not in sequential and not driver[0].startswith("PIN "):
-            # A clock gate passes its clock alone; its enable is data.
-            gate = masters[driver[0]].startswith("ICG")
-            work.extend(n for p, d, n in pins_of[driver[0]] if d == "in" and (p == "CLK" or not gate))
-    sources = {instance for instance in sequential
-               if any(d == "out" and n in clock_nets for p, d, n in pins_of[instance])}
-    macro_pins = macro_clock_pins(sorted({sinks[key]["master"] for key in sinks if sinks[key]["kind"] == "macro"}))
+        # Launch units (instance and clock pin) and the nets that each reaches through logic
+        self.units = sorted({(instance, self.clock_pin_of(instance, pin)) for instance in self.registers
+                             for pin, direction, net in pins_of[instance] if direction == "out"})
+        index = {unit: number for number, unit in enumerate(self.units)}
+        self.launched = {}
+        for instance in self.registers:
+            for pin, direction, net in pins_of[instance]:
+                if direction == "out":
+                    self.launched[net] = (instance, self.clock_pin_of(instance, pin))
+        self.drivers = drivers
+        reach = {}
+        for net, unit in self.launched.items():
+            reach[net] = 1 << index[unit]
+        self.reach = self.fold(reach, union)
 
-    def clock_pin_of(instance, pin):
-        own = clock_pins[instance]
-        if len(own) == 1 and masters[instance] not in macro_pins:
+        # Capture units and the launch units behind their data pins
+        self.captures = collections.defaultdict(int)
+        self.capture_nets = collections.defaultdict(set)
+        for instance in self.registers:
+            for pin, direction, net in pins_of[instance]:
+                if direction != "in" or pin in clock_pins[instance] or net in clock_nets:
+                    continue
+                unit = (instance, self.clock_pin_of(instance, pin))
+                self.captures[unit] |= self.value(self.reach, net)
+                self.capture_nets[unit].add(net)
+
+        # Clock gate enables, which the gating checks time and no pair includes
+        self.enable_nets = collections.defaultdict(set)
+        for instance in gates:
+            for pin, direction, net in pins_of[instance]:
+                if direction == "in" and pin not in clock_pins[instance] and net not in clock_nets:
+                    self.enable_nets[(instance, self.clock_pin_of(instance, pin))].add(net)
+
+    def clock_pin_of(self, instance, pin):
+        own = self.clock_pins[instance]
+        if len(own) == 1 and self.masters[instance] not in self.macro_pins:
             return next(iter(own))
-        related = macro_pins[masters[instance]].get(base_name(pin))
+        related = self.macro_pins.get(self.masters[instance], {}).get(base_name(pin))
         if related not in own:
             raise CheckError(f"{instance}/{pin}: no clock pin among {sorted(own)}")
         return related
 
-    # Launch latencies carried by each net: {clock: [least, most]}
-    values = {}
-    for instance in sequential - sources:
-        for pin, direction, net in pins_of[instance]:
-            if direction != "out":
-                continue
-            sink = sinks[(instance, clock_pin_of(instance, pin))]
-            values[net] = {sink["clock"]: [sink["late"], sink["late"]]}
+    def fold(self, start, merge):
+        """Values of start carried forward through the logic, merged at each cell; lazily per net."""
+        return {"start": start, "merge": merge, "done": {}}
 
-    state = {}
-
-    def carried(net):
+    def value(self, fold, net):
+        done = fold["done"]
         stack = [net]
+        state = {}
         while stack:
             current = stack[-1]
-            if current in values:
+            if current in done:
                 stack.pop()
                 continue
-            driver = drivers.get(current)
-            if driver is None or driver[0].startswith("PIN ") or driver[0] in sequential or current in clock_nets:
-                values[current] = {}
+            if current in fold["start"]:
+                done[current] = fold["start"][current]
                 stack.pop()
                 continue
-            inputs = [n for p, d, n in pins_of[driver[0]] if d == "in"]
-            pending = [n for n in inputs if n not in values]
+            driver = self.drivers.get(current)
+            if driver is None or driver[0].startswith("PIN ") or driver[0] in self.clock_pins \
+                    or current in self.clock_nets:
+                done[current] = fold["merge"]([])
+                stack.pop()
+                continue
+            inputs = [n for p, d, n in self.pins_of[driver[0]] if d == "in"]
+            pending = [n for n in inputs if n not in done]
             if pending:
                 if state.get(current) == "open":
                     raise CheckError(f"combinational loop through {driver[0]}")
                 state[current] = "open"
                 stack.extend(pending)
                 continue
-            merged = {}
-            for n in inputs:
-                for clock, (least, most) in values[n].items():
-                    if clock in merged:
-                        merged[clock] = [min(merged[clock][0], least), max(merged[clock][1], most)]
-                    else:
-                        merged[clock] = [least, most]
-            values[current] = merged
-            state[current] = "done"
+            done[current] = fold["merge"]([done[n] for n in inputs])
             stack.pop()
-        return values[net]
+        return done[net]
 
-    # Insertion at every sink
-    insertion = {}
+
+def counted(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+def union(values):
+    merged = 0
+    for value in values:
+        merged |= value
+    return merged
+
+
+def measure(tree, sinks):
+    """Insertion by clock and skew by launch and capture clock at one corner."""
+    insertion = collections.defaultdict(list)
     for (instance, pin), sink in sinks.items():
-        if instance in sources:
-            continue
-        clock = sink["clock"]
-        if clock not in insertion or sink["late"] > insertion[clock][0]:
-            insertion[clock] = (sink["late"], f"{instance}/{pin}")
-    missing = [clock for clock in INSERTION_CAP if clock not in insertion]
-    if missing:
-        raise CheckError(f"no sinks on {missing}")
+        kind = "divider" if instance in tree.sources else sink["kind"]
+        insertion[sink["clock"]].append((sink["late"], f"{instance}/{pin}", kind))
+    for clock in insertion:
+        insertion[clock].sort(reverse=True)
 
-    # Skew at every launch and capture pair
-    worst = {}
-    pairs = 0
-    for instance in sequential - sources:
-        for pin, direction, net in pins_of[instance]:
-            if direction != "in" or pin in clock_pins[instance] or net in clock_nets:
+    # Latest and earliest launch latency carried by each net, for each clock
+    start = {}
+    for net, (instance, pin) in tree.launched.items():
+        sink = sinks[(instance, pin)]
+        start[net] = {sink["clock"]: ((sink["late"], instance), (sink["late"], instance))}
+
+    def merge(values):
+        merged = {}
+        for value in values:
+            for clock, (least, most) in value.items():
+                if clock in merged:
+                    merged[clock] = (min(merged[clock][0], least), max(merged[clock][1], most))
+                else:
+                    merged[clock] = (least, most)
+        return merged
+
+    carried = tree.fold(start, merge)
+    clock_of = {unit: sinks[unit]["clock"] for unit in tree.units}
+    clock_masks = collections.defaultdict(int)
+    for number, unit in enumerate(tree.units):
+        clock_masks[clock_of[unit]] |= 1 << number
+
+    skews = collections.defaultdict(list)
+    pairs = collections.Counter()
+    for unit, reach in tree.captures.items():
+        capture = sinks[unit]
+        launches = merge([tree.value(carried, net) for net in tree.capture_nets[unit]])
+        for clock, ((least, early_launch), (most, late_launch)) in launches.items():
+            if clock != capture["clock"] and not {clock, capture["clock"]} <= SYNCHRONOUS:
                 continue
-            capture = sinks[(instance, clock_pin_of(instance, pin))]
-            for clock, (least, most) in carried(net).items():
-                if clock != capture["clock"] and not {clock, capture["clock"]} <= SYNCHRONOUS:
-                    continue
-                skew = max(abs(most - capture["late"]), abs(least - capture["late"]))
-                key = clock if clock == capture["clock"] else f"{clock}->{capture['clock']}"
-                pairs += 1
-                if key not in worst or skew > worst[key][0]:
-                    worst[key] = (skew, f"{instance}/{pin}")
-    if not pairs:
+            key = clock if clock == capture["clock"] else f"{clock}->{capture['clock']}"
+            pairs[key] += (reach & clock_masks[clock]).bit_count()
+            if abs(most - capture["late"]) >= abs(least - capture["late"]):
+                skew, launch, launch_late = abs(most - capture["late"]), late_launch, most
+            else:
+                skew, launch, launch_late = abs(least - capture["late"]), early_launch, least
+            skews[key].append((skew, launch, launch_late, f"{unit[0]}/{unit[1]}", capture["late"]))
+    for key in skews:
+        skews[key].sort(reverse=True)
+    if not skews:
         raise CheckError("no launch and capture pairs found")
 
-    lines = [f"clock tree: {len(sinks) - len(sources)} sinks, {pairs} pin pairs, sources {' '.join(sorted(sources))}"]
+    enables = []
+    for unit, nets in tree.enable_nets.items():
+        gate = sinks[unit]["late"]
+        for clock, ((least, _), (most, launch)) in merge([tree.value(carried, net) for net in nets]).items():
+            enables.append((max(abs(most - gate), abs(least - gate)), f"{clock}->{sinks[unit]['clock']}",
+                            f"{unit[0]}/{unit[1]}"))
+    enables.sort(reverse=True)
+    return insertion, skews, pairs, enables
+
+
+def report(corner, judged, insertion, skews, pairs, enables, caps, skew_cap):
+    kinds = collections.Counter(kind for sinks in insertion.values() for _, _, kind in sinks)
+    names = {"register": "register", "macro": "SRAM clock pin", "gate": "clock gate", "divider": "divider flop"}
+    lines = [f"clock tree at {corner}: {counted(sum(kinds.values()), 'sink')} ("
+             + ", ".join(counted(kinds[kind], names[kind]) for kind in names if kinds[kind])
+             + f"), {counted(sum(pairs.values()), 'register pair')}"]
     failed = 0
     for clock in sorted(insertion):
-        latency, where = insertion[clock]
-        cap = INSERTION_CAP.get(clock)
-        verdict = "----" if cap is None else ("PASS" if latency <= cap else "FAIL")
+        latency, where, kind = insertion[clock][0]
+        cap = caps.get(clock)
+        if cap is None:
+            verdict, limit = "----", "no cap"
+        elif not judged:
+            verdict, limit = "----", f"cap {cap:.0f}, recorded only"
+        else:
+            verdict, limit = ("PASS" if latency <= cap else "FAIL"), f"cap {cap:.0f}"
         failed += verdict == "FAIL"
-        limit = f"cap {cap:.0f}" if cap else "no cap"
-        lines.append(f"{verdict} insertion {clock:9s} {latency:7.1f} ps ({limit}) at {where}")
-    for key in sorted(worst):
-        skew, where = worst[key]
-        verdict = "PASS" if skew <= SKEW_CAP else "FAIL"
+        lines.append(f"{verdict} insertion {clock:9s} {corner} {latency:7.1f} ps ({limit}) "
+                     f"over {counted(len(insertion[clock]), 'sink')}, at {where}")
+    for key in sorted(skews):
+        skew, launch, launch_late, capture, capture_late = skews[key][0]
+        verdict = "PASS" if skew <= skew_cap else "FAIL"
         failed += verdict == "FAIL"
-        lines.append(f"{verdict} skew {key:19s} {skew:7.1f} ps (cap {SKEW_CAP:.0f}) captured at {where}")
-    worst_insertion = max((insertion[c][0] - INSERTION_CAP[c], c) for c in INSERTION_CAP)
-    worst_skew = max(worst.values())[0]
+        lines.append(f"{verdict} skew {key:19s} {corner} {skew:7.1f} ps (cap {skew_cap:.0f}) "
+                     f"over {counted(pairs[key], 'pair')}, {launch} to {capture}")
+    if enables:
+        distance, key, gate = enables[0]
+        lines.append(f"note clock gate enables at {corner}: {counted(len({name for _, _, name in enables}), 'gate')}, "
+                     f"launched up to {distance:.1f} ps from the gate's clock ({key} at {gate}), "
+                     f"held by the gating checks and not by the cap")
+    lines.append(f"worst sinks at {corner}:")
+    for clock in sorted(insertion):
+        for latency, where, kind in insertion[clock][:WORST]:
+            lines.append(f"  {clock:9s} {latency:7.1f} ps  {kind:8s} {where}")
+    lines.append(f"worst pairs at {corner}:")
+    ranked = sorted(((entry, key) for key, entries in skews.items() for entry in entries[:WORST]), reverse=True)
+    for (skew, launch, launch_late, capture, capture_late), key in ranked[:WORST + 2]:
+        lines.append(f"  {skew:6.1f} ps  {key:19s} {launch} ({launch_late:.1f}) to {capture} ({capture_late:.1f})")
+    return lines, failed
+
+
+def parse_caps(values):
+    caps = dict(INSERTION_CAP)
+    for value in values or []:
+        clock, _, number = value.partition("=")
+        if clock not in caps:
+            raise CheckError(f"--insertion-cap {value}: no cap for {clock!r}")
+        caps[clock] = float(number)
+    return caps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sinks", required=True, help="arrivals at the slow corner, which are judged")
+    parser.add_argument("--fast-sinks", help="arrivals at the fast corner, recorded")
+    parser.add_argument("--graph", required=True)
+    parser.add_argument("--insertion-cap", action="append", metavar="CLOCK=PS", help="a cap in place of the specification's")
+    parser.add_argument("--skew-cap", type=float, default=SKEW_CAP)
+    parser.add_argument("--report", help="file for the figures")
+    args = parser.parse_args()
+    caps = parse_caps(args.insertion_cap)
+
+    slow = read_sinks(args.sinks)
+    pins_of, masters = read_graph(args.graph)
+    tree = Tree(slow, pins_of, masters)
+    corners = [("ss", slow, True)]
+    if args.fast_sinks:
+        fast = read_sinks(args.fast_sinks)
+        if set(fast) != set(slow) or any(fast[key]["clock"] != slow[key]["clock"] for key in slow):
+            raise CheckError("the fast corner's sinks or their clocks differ from the slow corner's")
+        corners.append(("ff", fast, False))
+
+    lines = []
+    failed = 0
+    figures = {}
+    for corner, sinks, judged in corners:
+        insertion, skews, pairs, enables = measure(tree, sinks)
+        missing = [clock for clock in INSERTION_CAP if clock not in insertion]
+        if missing:
+            raise CheckError(f"no sinks on {missing} at {corner}")
+        section, count = report(corner, judged, insertion, skews, pairs, enables, caps, args.skew_cap)
+        lines.extend(section)
+        failed += count
+        figures[corner] = (max(entries[0][0] for entries in skews.values()),
+                           max((insertion[clock][0][0] - caps[clock], clock) for clock in caps))
+    if tree.sources:
+        lines.append(f"divider flops {' '.join(sorted(tree.sources))} are clocked ahead of the tree: "
+                     f"counted as sinks, left out of the pairs")
+    worst_skew, (over, clock) = figures["ss"]
     lines.append(f"FIGURE clock_skew_ps {worst_skew:.1f}")
-    lines.append(f"FIGURE clock_insertion_margin_ps {-worst_insertion[0]:.1f} ({worst_insertion[1]})")
+    lines.append(f"FIGURE clock_insertion_margin_ps {-over:.1f} ({clock})")
+    if "ff" in figures:
+        lines.append(f"FIGURE clock_skew_ff_ps {figures['ff'][0]:.1f}")
     print("\n".join(lines))
     if args.report:
-        with open(args.report, "w") as report:
-            report.write("\n".join(lines) + "\n")
+        with open(args.report, "w") as report_file:
+            report_file.write("\n".join(lines) + "\n")
     return 1 if failed else 0
 
 

@@ -1,40 +1,29 @@
-# Clock arrival at every sink and the pins of every cell, for checks/clock_tree.py
-source flow/stage.tcl
-set stage $::env(FLOW_STAGE)
-set out_dir $::env(CHECK_DIR)
-file mkdir $out_dir
+# Clock arrival at every sink and the pins of every cell at one corner, for checks/clock_tree.py
+source checks/corner.tcl
+open_corner_stage
+read_corner_constraints
+puts "clock tree: [describe_session]"
 
-open_tree_stage $stage
-
-# Parasitics: extracted on a routed stage, estimated before
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        set routed 1
-        break
-    }
+# Register, SRAM and clock gate clock pins: late and early arrival of the rising edge,
+# derates included
+set register_cells {}
+foreach cell [all_registers -cells] {
+    dict set register_cells [get_full_name $cell] 1
 }
-if {$routed} {
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $out_dir/$stage.spef
-    read_spef $out_dir/$stage.spef
-} else {
-    estimate_parasitics -placement
-}
-puts "clock tree: $stage, parasitics [expr {$routed ? {extracted} : {estimated}}]"
-
-# Register and macro clock pins: late and early arrival of the rising edge at the slow
-# corner, derates included
 set sinks [open $out_dir/sinks.tsv w]
 puts $sinks "instance\tpin\tmaster\tclock\tlate_ps\tearly_ps\tkind"
-set clock_pins {}
-foreach cell [all_registers -cells] {
-    lappend clock_pins {*}[get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
-}
-foreach pin $clock_pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+foreach pin [get_pins -hierarchical -filter "direction == input && is_clock == 1" *] {
+    set cell [$pin instance]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    } elseif {[dict exists $register_cells [get_full_name $cell]]} {
+        set kind register
+    } elseif {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+        set kind gate
+    } else {
+        error "[get_full_name $pin] is a clock pin of neither a register, an SRAM nor a clock gate"
+    }
     set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
     set port [lindex [split [get_full_name $pin] /] end]
     puts $sinks [join [list [$inst getName] $port [[$inst getMaster] getName] [join $clocks ,] \
@@ -43,6 +32,7 @@ foreach pin $clock_pins {
 close $sinks
 
 # Pins of every cell and the nets on them; ports as the instance PIN
+set block [ord::get_db_block]
 set graph [open $out_dir/graph.tsv w]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
