@@ -44,6 +44,3 @@ space := $(empty) $(empty)
 gds_merge = klayout -zz -rd tech_file=$(GDS_TECH) -rd def_file=$(1) -rd out_file=$(2) \
 	-rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	-r flow/gds_merge.py
-
-# Layout picture in OpenROAD, which reads the router's DEF: $(call layout_picture,SCRIPT)
-layout_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(1)
