@@ -27,7 +27,7 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # What CI runs on every landing
-test: model-test cases-check bench-check four-state four-state-bad checks-test ci-place early equiv
+test: model-test cases-check bench-check four-state four-state-bad checks-test ci-place floorplan-check-bad early equiv
 
 # Full sign-off from a clean checkout: every layout stage to GDS and the views, the
 # project's own checks on the final design, then the sign-off command

@@ -25,7 +25,10 @@ EDGES = {"west": ["samp_data", "samp_valid"],
          "north": CLOCK_GROUP + AHB_PORTS,
          "east": ["trig_valid", "trig_pos", "trig_src", "rec_valid", "rec_data", "rec_ready"],
          "south": ["scan_in", "scan_out", "scan_en", "test_mode"]}
-SETTINGS = ["utilisation", "aspect", "macro_halo_x", "macro_halo_y", "macro_channel",
+# Outline fixed at RTL freeze (core width and height, margin), in um
+FROZEN_CORE = (127.44, 159.84)
+FROZEN_MARGIN = 2.16
+SETTINGS = ["core_width", "core_height", "core_margin", "macro_halo_x", "macro_halo_y", "macro_channel",
             "signal_layers", "scan_chains", "scan_keep_out", "pin_layer_west_east",
             "pin_layer_north_south", "deskew_orientation", "record_orientation"]
 
@@ -184,10 +187,19 @@ def main():
     def is_macro(master):
         return cells[master]["class"].startswith("BLOCK")
 
-    # Outline and utilisation
+    # Outline, fixed at RTL freeze
     faults = []
-    if abs(float(settings["aspect"]) - 1.25) > 1e-9 or abs(float(settings["utilisation"]) - 0.52) > 1e-9:
-        faults.append(f"settings give utilisation {settings['utilisation']} and aspect {settings['aspect']}")
+    frozen = {"core_width": FROZEN_CORE[0], "core_height": FROZEN_CORE[1], "core_margin": FROZEN_MARGIN}
+    for name, value in frozen.items():
+        if abs(float(settings[name]) - value) > 1e-6:
+            faults.append(f"settings give {name} {settings[name]}, the frozen outline {value}")
+    die_width = die_right - die_left
+    die_height = die_top - die_bottom
+    outline = [(core_width, FROZEN_CORE[0]), (core_height, FROZEN_CORE[1]),
+               (die_width, FROZEN_CORE[0] + 2 * FROZEN_MARGIN), (die_height, FROZEN_CORE[1] + 2 * FROZEN_MARGIN)]
+    if any(abs(measured - wanted) > 0.001 for measured, wanted in outline):
+        faults.append(f"core {core_width:.3f} x {core_height:.3f} um and die {die_width:.3f} x {die_height:.3f} um, "
+                      f"not the frozen outline")
     aspect = core_height / core_width
     if abs(aspect - 1.25) > 0.02:
         faults.append(f"core is {core_height:.2f} tall by {core_width:.2f} wide, {aspect:.3f} to 1")
@@ -199,12 +211,10 @@ def main():
     if synthesized == 0.0:
         faults.append(f"no cells read from {arguments.netlist}")
     start = synthesized / core_area
-    if abs(start - 0.52) > 0.01:
-        faults.append(f"starting utilisation {start:.3f} from {synthesized:.0f} um2 of synthesized cells")
     placed = sum(area(component["master"]) for component in design["components"].values())
     report.check("outline", faults,
-                 f"core {core_width:.2f} x {core_height:.2f} um ({aspect:.3f} to 1), starting utilisation "
-                 f"{100 * start:.1f}%, placed {100 * placed / core_area:.1f}%")
+                 f"core {core_width:.2f} x {core_height:.2f} um ({aspect:.3f} to 1), die {die_width * die_height:.1f} um2, "
+                 f"starting utilisation {100 * start:.1f}%, placed {100 * placed / core_area:.1f}%")
 
     # Pin sides
     faults = []

@@ -6,15 +6,21 @@ set_clock_uncertainty -setup 28.24 [get_clocks clk_samp]
 set_clock_uncertainty -hold 8 [get_clocks clk_samp]
 
 # clk_half and clk_qtr
-# Both come from one two-bit counter on clk_samp and leave through the bypass muxes.
-# clk_half is the inverted low bit and clk_qtr the inverted high bit, so both rise on the
-# same clk_samp edge and clk_half rises again two edges later. The clocks are declared on
-# the mux outputs, not on the counter flops, because the tree builder fails on a clock
-# that starts at a register output.
-create_generated_clock -name clk_half -source [get_ports clk_samp] -edges {1 3 5} \
-    [get_pins u_clocks.u_half_mux.u_cell/Y]
-create_generated_clock -name clk_qtr -source [get_ports clk_samp] -edges {1 5 9} \
-    [get_pins u_clocks.u_qtr_mux.u_cell/Y]
+# Both come from one two-bit counter on clk_samp, whose flops are the clocks' sources,
+# and leave through the bypass muxes. clk_half is the inverted low bit and clk_qtr the
+# inverted high bit, so both rise on the same clk_samp edge and clk_half rises again two
+# edges later.
+# The tree builder fails on a generated clock at a register output, so the clock-tree
+# stage sets divided_clocks_at_muxes and gets the same clocks on the mux outputs.
+if {[info exists ::divided_clocks_at_muxes] && $::divided_clocks_at_muxes} {
+    set half_source [get_pins u_clocks.u_half_mux.u_cell/Y]
+    set qtr_source [get_pins u_clocks.u_qtr_mux.u_cell/Y]
+} else {
+    set half_source [get_pins u_clocks.u_div0/QN]
+    set qtr_source [get_pins u_clocks.u_div1/QN]
+}
+create_generated_clock -name clk_half -source [get_ports clk_samp] -edges {1 3 5} $half_source
+create_generated_clock -name clk_qtr -source [get_ports clk_samp] -edges {1 5 9} $qtr_source
 set_clock_uncertainty -setup 56.48 [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 set_clock_uncertainty -setup 112.95 [get_clocks clk_qtr]

@@ -1,5 +1,9 @@
 # Clock trees, the divider ahead of the clk_samp tree, SRAM clock pins on the register trees
 source flow/stage.tcl
+# The tree builder gets the divided clocks on the bypass muxes' outputs. With them on the
+# divider flops it built clk_samp eleven levels deep, its registers 322 ps apart against
+# 49 ps. Later stages and sign-off time the layout from the divider flops.
+set ::divided_clocks_at_muxes 1
 open_stage 9_place
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-# Die and core from the synthesized area
+# Die and core of the frozen outline
 source flow/stage.tcl
 
 read_lef $tech_lef
@@ -18,11 +18,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Core at the starting utilisation, 1.25 tall to 1 wide, on the macro grid. The height
-# is rounded to the grid first and the width then keeps the utilisation.
-set core_area [expr {$cell_area / $utilisation}]
-set core_height [expr {round(sqrt($core_area * $aspect) / $grid_y) * $grid_y}]
-set core_width [expr {round($core_area / $core_height / $grid_x) * $grid_x}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -30,6 +25,6 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilisation %.1f%%" \
+    $cell_area $core_width $core_height $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 save_stage 1_floorplan

@@ -8,7 +8,7 @@ FLOW_RTL ?= rtl/ozona_pkg.sv $(filter-out rtl/ozona_pkg.sv,$(sort $(wildcard rtl
 FLOW_COMMON := flow/settings.tcl flow/stage.tcl constraints/func.sdc tools/tools.mk
 EARLY_STAGE ?= 9_place
 
-.PHONY: synth floorplan place ci-place early equiv flow_always
+.PHONY: synth floorplan place ci-place floorplan-check-bad early equiv flow_always
 flow_always:
 
 # Hash stamps
@@ -93,6 +93,12 @@ place: $(FLOW_DIR)/9_place.checked $(FLOW_DIR)/9_place.report
 
 ci-place: $(FLOW_DIR)/8_stitch.checked $(FLOW_DIR)/8_stitch.report
 	python3 checks/floorplan_check.py --def $(FLOW_DIR)/8_stitch.def
+
+# The floorplan check must fail on settings that move the frozen outline
+floorplan-check-bad: $(FLOW_DIR)/8_stitch.checked
+	! python3 checks/floorplan_check.py --def $(FLOW_DIR)/8_stitch.def \
+		--settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_LOGS)/floorplan_bad.log
+	grep '^FAIL outline' $(FLOW_LOGS)/floorplan_bad.log
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(FLOW_DIR)/$(EARLY_STAGE).checked

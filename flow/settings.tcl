@@ -37,9 +37,12 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG*}
 
 # Floorplan
+# The outline is fixed: 52% starting utilisation of the netlist frozen at 4096d14
+# (10,581.0 um2 of cells and macros), 1.25 tall to 1 wide, as doc/implementation.rst
+# derives it. Another netlist does not move it.
 set site asap7sc7p5t
-set utilisation 0.52
-set aspect 1.25
+set core_width 127.44
+set core_height 159.84
 # Core origin and margins on the 2.16 um grid, where rows (0.27) meet M4 tracks (0.048).
 set core_margin 2.16
 set grid_y 2.16
