@@ -223,6 +223,15 @@ matched while the deskew is not locked.
 
 At 4.0 Gsym/s, 1,024 UI is 68 clk_qtr cycles, within the 100-cycle range.
 
+Each trio's sync, loss and code-error flags cross to the read side in a
+queue of 64 entries, one entry per clk_half cycle that has any flag, and an
+entry leaves when the read side passes its row. The shortest packets back to
+back (a short packet, no fill, one idle clk_samp cycle between bursts) put
+two entries in the queue every 3.6 rows, so the largest delay of 100 rows
+holds about 57. Traffic with code errors in many clk_half cycles can fill
+the queue at large delays. A full queue drops the new entry, and the packet
+that it belongs to is then lost or recorded wrongly.
+
 Lane merge and packet order
 ---------------------------
 
@@ -256,7 +265,12 @@ has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
 ``((key ^ value) & mask) == 0``.
 
 - Mode 1, header: once per packet, the key is ``{32'b0, H1, H0}`` of the
-  packet's header. The matched word is H2 of the copy used.
+  packet's header. The matched word is the latest H2, by aligned cycle, of
+  the copies judged up to and including the copy used, and the later in the
+  copy order on a tie. This is H2 of the copy used unless an earlier copy in
+  the order ends later. For example, with both of trio 0's copies bad and
+  trio 0 late within a row, trio 1's copy 1 is used, but the choice waits
+  for trio 0's copy 2, so the matched word is that copy's H2 on trio 0.
 - Mode 2, payload window: at every payload word ``i >= 3`` of a long packet
   (the footer excluded), the key is ``{P[i], P[i-1], P[i-2], P[i-3]}``, with
   ``P[i-3]`` in bits 15:0. The matched word is ``P[i]``.

@@ -6,7 +6,7 @@
 // at the same edge as the entry, and its slot is written again only after the read pointer
 // has passed it.
 module ozona_event_queue #(
-  parameter int DEPTH = 32,
+  parameter int DEPTH = 64,
   parameter int WIDTH = 19
 ) (
   input  logic                  clk_half,
@@ -45,8 +45,9 @@ module ozona_event_queue #(
     end
   end
 
-  // A full queue drops the newest entry, and the packets it belongs to are then lost.
-  // Traffic within the specification's rates stays below DEPTH entries in flight per trio.
+  // A full queue drops the newest entry, and the packets it belongs to are then lost. The
+  // shortest packets back to back put about 57 entries in flight at the largest delay of 100
+  // rows, and 32 entries lost packets from 60 rows on.
   queue_not_full: assert property (@(posedge clk_half) disable iff (rst_half) !(push && full))
     else $error("deskew event queue full, an entry was dropped");
 

@@ -150,12 +150,33 @@ module ozona_header_parser (
   always_comb begin
     chosen_h0 = word_next[0][0];
     chosen_h1 = word_next[0][1];
-    chosen_fine = fine_next[0];
-    chosen_row = row_next[0];
     for (int copy = 1; copy < COPIES; copy++) begin
       if (choice == 3'(copy)) begin
         chosen_h0 = word_next[copy][0];
         chosen_h1 = word_next[copy][1];
+      end
+    end
+  end
+
+  // Matched word: the latest H2 by aligned row of the copies judged up to the chosen one, the
+  // later in the order on a tie. A bad copy that completes after the chosen one holds the
+  // choice back, and the trigger can only be released a fixed time after that word.
+  logic [2:0] reference;
+
+  always_comb begin
+    reference = 3'd0;
+    for (int copy = 1; copy < COPIES; copy++) begin
+      if (trio_used[copy / 2] && 3'(copy) <= choice && 7'(row_next[copy] - row_next[reference]) < 7'd64) begin
+        reference = 3'(copy);
+      end
+    end
+  end
+
+  always_comb begin
+    chosen_fine = fine_next[0];
+    chosen_row = row_next[0];
+    for (int copy = 1; copy < COPIES; copy++) begin
+      if (reference == 3'(copy)) begin
         chosen_fine = fine_next[copy];
         chosen_row = row_next[copy];
       end
@@ -194,7 +215,7 @@ module ozona_header_parser (
       h0 <= chosen_h0;
       h1 <= chosen_h1;
       word_total <= 16'((17'(chosen_h1) + 17'd1) >> 1);
-      h2_trio <= 2'(choice / 3'd2);
+      h2_trio <= 2'(reference / 3'd2);
       h2_fine <= chosen_fine;
       h2_row <= chosen_row;
     end
