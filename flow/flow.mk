@@ -22,7 +22,7 @@ endef
 
 # Synthesis
 $(FLOW_DIR)/synth.stamp: $(FLOW_RTL) tools/synth.tcl constraints/func.sdc flow_always
-	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk flow/flow.mk)
+	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk)
 
 # The RTL is copied first, so that the equivalence check later reads exactly the text
 # that was synthesized, whatever changes in rtl/ meanwhile.
