@@ -38,6 +38,26 @@ five cycles after its own cycle and read five cycles after the latest trio's,
 so a delay of up to 100 cycles fits with 23 rows to spare, and 100 is the
 largest delay accepted.
 
+The event queue of each trio holds a row's sync, loss and code-error flags
+until the read side passes that row. Its depth is set by the densest legal
+traffic, the shortest packets back to back:
+
+============================================ ================= ============
+Quantity                                     Derivation        Value
+============================================ ================= ============
+Short packet on one trio                     1 + 7 x 7 symbols 50 UI
+Idle between bursts, at least                one clk_samp      3.8 UI
+Packet period                                54 UI / 15 UI     3.6 rows
+Entries per packet (sync, loss)                                2
+Entries in flight at 68 rows                 68 / 3.6 x 2      38
+Entries in flight at 100 rows                100 / 3.6 x 2     56
+Queue depth                                                    64
+============================================ ================= ============
+
+The first build had 32 entries and lost packets from 60 rows of delay on
+(the skew test), so the depth was doubled after RTL freeze. It cost about
+5,700 cells.
+
 Trigger latency
 ---------------
 
@@ -101,8 +121,18 @@ whenever they are idle.
 Floorplan
 ---------
 
-The die is set from the first synthesis at 52% starting utilisation and 1.25
-tall to 1 wide. It is fixed at RTL freeze. Data flows west to east:
+The outline was fixed at RTL freeze (4096d14). That netlist had 10,581.0 um2
+of cells and macros, so 52% starting utilisation asks for a core of
+20,348 um2. At 1.25 tall to 1 wide the height is the square root of
+20,348 x 1.25, 159.5 um, which rounds to 159.84 um on the 2.16 um grid of
+rows and M4 tracks, and the width is then 20,348 / 159.84 = 127.3 um, or
+127.44 um on the 0.432 um grid. With 2.16 um margins the die is
+131.76 x 164.16 um, 21,629.7 um2, and the core 127.44 x 159.84 um holds the
+freeze netlist at 51.9%. The flow's settings hold these figures, and a later
+netlist does not move them. The deeper event queue raised the starting
+utilisation of the same outline to about 56%.
+
+Data flows west to east:
 
 ================== ===========================================================
 Region             Contents
