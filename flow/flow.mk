@@ -159,6 +159,22 @@ route: $(FLOW_DIR)/12_groute.timing $(FLOW_DIR)/13_route.timing
 
 final: $(FLOW_DIR)/11_repair.timing $(FLOW_DIR)/12_groute.timing $(FLOW_DIR)/15_final.timing layout-checks
 
+# Divided clocks declared on the divider flops and on the bypass muxes, on the final
+# layout: latency by clock and worst slack by clock pair, one corner a session
+FORMS_DIR := $(FLOW_DIR)/forms
+.PHONY: clock-forms
+clock-forms: $(FLOW_DIR)/15_final.timing flow/clock_forms.tcl
+	rm -rf $(FORMS_DIR)
+	mkdir -p $(FORMS_DIR)
+	for form in flops muxes; do \
+		for corner in slow fast; do \
+			FORMS_FORM=$$form FORMS_CORNER=$$corner FORMS_OUT=$(FORMS_DIR)/$$form.$$corner.txt \
+				$(call route_stage,flow/clock_forms.tcl) > $(FLOW_LOGS)/clock_forms.$$form.$$corner.log 2>&1 \
+				|| { tail -30 $(FLOW_LOGS)/clock_forms.$$form.$$corner.log; exit 1; }; \
+		done; \
+	done
+	cat $(FORMS_DIR)/*.txt
+
 # GDS: the final DEF streamed with the kit's cell layouts. The SRAMs ship no layout
 # and stay as the abstracts of their LEF views.
 KIT := $(FLOW_HOME)/platforms/asap7
