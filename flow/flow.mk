@@ -8,7 +8,7 @@ FLOW_RTL ?= rtl/ozona_pkg.sv $(filter-out rtl/ozona_pkg.sv,$(sort $(wildcard rtl
 FLOW_COMMON := flow/settings.tcl flow/stage.tcl constraints/func.sdc tools/tools.mk
 EARLY_STAGE ?= 9_place
 
-.PHONY: synth floorplan place ci-place early equiv flow_always
+.PHONY: synth floorplan place ci-place floorplan-check-bad early equiv flow_always
 flow_always:
 
 # Hash stamps
@@ -22,7 +22,7 @@ endef
 
 # Synthesis
 $(FLOW_DIR)/synth.stamp: $(FLOW_RTL) tools/synth.tcl constraints/func.sdc flow_always
-	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk flow/flow.mk)
+	$(call flow_stamp,$@,$(FLOW_RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk)
 
 # The RTL is copied first, so that the equivalence check later reads exactly the text
 # that was synthesized, whatever changes in rtl/ meanwhile.
@@ -94,6 +94,12 @@ place: $(FLOW_DIR)/9_place.checked $(FLOW_DIR)/9_place.report
 ci-place: $(FLOW_DIR)/8_stitch.checked $(FLOW_DIR)/8_stitch.report
 	python3 checks/floorplan_check.py --def $(FLOW_DIR)/8_stitch.def
 
+# The floorplan check must fail on settings that move the frozen outline
+floorplan-check-bad: $(FLOW_DIR)/8_stitch.checked
+	! python3 checks/floorplan_check.py --def $(FLOW_DIR)/8_stitch.def \
+		--settings tests/cases/floorplan_bad/settings.tcl > $(FLOW_LOGS)/floorplan_bad.log
+	grep '^FAIL outline' $(FLOW_LOGS)/floorplan_bad.log
+
 # Constraints and taps of the placed design, by the sign-off command
 early: $(FLOW_DIR)/$(EARLY_STAGE).checked
 	signoff run signoff/ozona_trg.toml --early $(FLOW_DIR)/$(EARLY_STAGE).def
@@ -152,6 +158,22 @@ route: $(FLOW_DIR)/12_groute.timing $(FLOW_DIR)/13_route.timing
 	grep -E 'DRT-0199' $(FLOW_LOGS)/route.log | tail -1
 
 final: $(FLOW_DIR)/11_repair.timing $(FLOW_DIR)/12_groute.timing $(FLOW_DIR)/15_final.timing layout-checks
+
+# Divided clocks declared on the divider flops and on the bypass muxes, on the final
+# layout: latency by clock and worst slack by clock pair, one corner a session
+FORMS_DIR := $(FLOW_DIR)/forms
+.PHONY: clock-forms
+clock-forms: $(FLOW_DIR)/15_final.timing flow/clock_forms.tcl
+	rm -rf $(FORMS_DIR)
+	mkdir -p $(FORMS_DIR)
+	for form in flops muxes; do \
+		for corner in slow fast; do \
+			FORMS_FORM=$$form FORMS_CORNER=$$corner FORMS_OUT=$(FORMS_DIR)/$$form.$$corner.txt \
+				$(call route_stage,flow/clock_forms.tcl) > $(FLOW_LOGS)/clock_forms.$$form.$$corner.log 2>&1 \
+				|| { tail -30 $(FLOW_LOGS)/clock_forms.$$form.$$corner.log; exit 1; }; \
+		done; \
+	done
+	cat $(FORMS_DIR)/*.txt
 
 # GDS: the final DEF streamed with the kit's cell layouts. The SRAMs ship no layout
 # and stay as the abstracts of their LEF views.
