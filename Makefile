@@ -32,7 +32,7 @@ test: model-test cases-check bench-check four-state four-state-bad checks-test c
 
 # Full sign-off from a clean checkout: every layout stage to GDS and the views, the
 # project's own checks on the final design, then the sign-off command
-signoff: final gds views picture crossings clock-tree clock-tree-cap-bad
+signoff: final gds views picture pin-table crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) four-state
 	signoff run $(SIGNOFF_CONFIG)

@@ -149,7 +149,7 @@ $(eval $(call tree_report,15_final))
 $(FLOW_DIR)/spef/13_route.spef: $(FLOW_DIR)/13_route.timing
 	@test -f $@
 
-.PHONY: cts route final gds views layout-checks picture
+.PHONY: cts route final gds views layout-checks picture pin-table
 
 cts: $(FLOW_DIR)/11_repair.timing
 
@@ -228,6 +228,10 @@ picture: $(FLOW_DIR)/final.def flow/picture.py
 		> $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
 	cat $(FLOW_LOGS)/picture.log
 	ls -l doc/layout.png
+
+# Pin table of the integration notes, generated from the final DEF
+pin-table: $(FLOW_DIR)/final.def flow/pin_table.py
+	python3 flow/pin_table.py --def $(FLOW_DIR)/final.def > doc/pins.inc.rst
 
 # Each project check fails on its bad input
 .PHONY: checks-test
