@@ -9,6 +9,7 @@ PYTHON ?= python3
 EARLY_STAGE ?= 8_stitch
 
 include flow/flow.mk
+include flow/views.mk
 include checks/checks.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
@@ -32,7 +33,7 @@ test: model-test cases-check bench-check four-state four-state-bad checks-test c
 
 # Full sign-off from a clean checkout: every layout stage to GDS and the views, the
 # project's own checks on the final design, then the sign-off command
-signoff: final gds views picture crossings clock-tree clock-tree-cap-bad
+signoff: final gds views abstract-check abstract-check-bad picture crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) four-state
 	signoff run $(SIGNOFF_CONFIG)

@@ -149,7 +149,7 @@ $(eval $(call tree_report,15_final))
 $(FLOW_DIR)/spef/13_route.spef: $(FLOW_DIR)/13_route.timing
 	@test -f $@
 
-.PHONY: cts route final gds views layout-checks picture
+.PHONY: cts route final gds layout-checks picture
 
 cts: $(FLOW_DIR)/11_repair.timing
 
@@ -201,25 +201,6 @@ layout-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/15_final.odb
 	python3 checks/slvt_share.py --def $(FLOW_DIR)/final.def --report $(CHECK_DIR)/slvt_share.txt
 	python3 checks/utilisation.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/synth/ozona_trg.v \
 		--report $(CHECK_DIR)/utilisation.txt
-
-# Hand-off views
-# The Liberty views are written from constraints without set_driving_cell, because
-# the model would otherwise count the port driver into every arc.
-VIEWS_DIR := build/views
-views: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v flow/views_layout.tcl flow/views_liberty.tcl
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_undriven.sdc
-	VIEWS_DIR=$(VIEWS_DIR) $(call route_stage,flow/views_layout.tcl) > $(FLOW_LOGS)/views_layout.log 2>&1 \
-		|| { tail -30 $(FLOW_LOGS)/views_layout.log; exit 1; }
-	for corner in slow fast; do \
-		VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(call route_stage,flow/views_liberty.tcl) \
-			> $(FLOW_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	rm $(VIEWS_DIR)/func_undriven.sdc
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/ozona_trg.gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/ozona_trg.v
-	ls -l $(VIEWS_DIR)
 
 # Layout picture for the README, drawn in KLayout
 picture: $(FLOW_DIR)/final.def flow/picture.py
