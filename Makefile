@@ -11,6 +11,7 @@ EARLY_STAGE ?= 8_stitch
 include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
+include tb/bench.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -29,7 +30,7 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # What CI runs on every landing
-test: model-test cases-check bench-check four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv
 
 # Full sign-off from a clean checkout: every layout stage to GDS and the views, the
 # project's own checks on the final design, then the sign-off command

@@ -115,7 +115,9 @@ Bursts and framing
 
 A burst of a trio ends at a clk_samp cycle in which the trio has no UI
 boundary, and at a cycle with ``samp_valid`` low. Between bursts the line is
-idle, so the idle state (any code, held) gives no boundaries.
+idle, so the idle state (any code, held) gives no boundaries. One clk_samp
+cycle without a boundary is enough to separate two bursts, and a burst may
+begin with its sync word.
 
 Each trio's framer is either hunting or locked. While hunting, it compares the
 last seven symbols with the sync word after every symbol. The sync word is
@@ -153,7 +155,10 @@ Packets
 -------
 
 A packet is one burst on each of the enabled trios (``lanes``, 1 to 3; trios
-``0 .. lanes-1``). Each trio carries, after its sync word:
+``0 .. lanes-1``). The front-end clock of a trio out of use is stopped. When a
+trio leaves use, its clock runs for exactly 15 more clk_samp cycles, so that
+its pipeline sees the change and empties. Each trio carries, after its sync
+word:
 
 ================= ========================================================
 Trio word         Contents
