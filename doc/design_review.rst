@@ -190,3 +190,71 @@ Second review
      - The replica phase counter has no reset. Only div_sync loads it.
      - ``+test=reset_acq`` and ``+test=review_cases``: trig_pos after rst_n
        alone released at each divider phase.
+
+Review of the frozen design
+---------------------------
+
+A review of the design as it stood after RTL freeze worked the limits of the
+specification through the RTL and the constraints. Rows F1 and F2 changed the
+RTL after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - F1
+     - The shortest packets back to back on all trios put two event-queue
+       entries in flight every 3.6 rows. The 32-entry queue filled from 60
+       rows of delay, and 24 of 120 packets were lost at 68 rows (1,024 UI),
+       52 at 100 rows.
+     - serious
+     - The event queue has 64 entries, which hold the whole programmable
+       range (about 57 entries at 100 rows). The specification states the
+       depth and what a full queue does.
+     - ``+test=skew``: 120 packets at delays of 68 and 100 rows, none lost.
+   * - F2
+     - Both of trio 0's header copies bad, trio 0 late within a row: the
+       choice of trio 1's copy waited for trio 0's copy 2, three rows after
+       the chosen H2, and the trigger was dropped at the fixed release (20 of
+       56 cases).
+     - serious
+     - The matched word of a header match is the latest H2 of the copies
+       judged up to the one used, in the RTL, the model and the
+       specification, so the trigger leaves 13 cycles after the word that
+       decided the header.
+     - ``+test=match_header``: 56 packets, skews up to 63 samples, every
+       start phase.
+   * - F3
+     - The divided clocks were declared on the bypass muxes, while the
+       top-level owner reads them from the divider flops.
+     - moderate
+     - The constraints declare them on the divider flops; only the
+       clock-tree stage keeps the mux form, because the tree builder balanced
+       clk_samp to 322 ps with the flop form.
+     - ``make clock-forms``, ``runs/2026-12-20-divided-clock-forms.rst``,
+       and ``make crossings``.
+   * - F4
+     - The floorplan recomputed the die from each synthesis, so any RTL
+       change moved the frozen outline.
+     - moderate
+     - The settings hold the frozen core (127.44 x 159.84 um), and the
+       floorplan check fails on any other.
+     - ``make floorplan-check-bad`` and the die area goal of the sign-off.
+   * - F5
+     - Three mutant survivors change no port: the trio gate's test input
+       stuck at 1, the drain count, and the time base's reset constant.
+     - minor
+     - No design change. Unit testbenches assert the gated clock's drain of
+       exactly 15 edges and the time base's restart, and catch each as a
+       patch.
+     - ``make bench-unit-mutants``, ``runs/2026-12-20-mutants.rst``.
+   * - F6
+     - The DRC deck checks 48 of the die's 238 windows in one run.
+     - moderate
+     - Further draws of windows until every window has been checked once.
+     - ``signoff run --only drc --seed N``, ``runs/2026-12-20-drc-windows.rst``.

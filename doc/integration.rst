@@ -1,61 +1,113 @@
 OZONA-TRG integration notes
 ===========================
 
-These notes are for the owner of the chip's top level. They cover what the
-block hands over, how it is clocked and started, and the timing that the
-neighbouring blocks must meet.
+These notes are for the owner of the chip's top level. OZONA-TRG is one flat
+block of about 55,000 cells and seven SRAMs on a die of 131.76 x 164.16 um. It
+takes the deserializer's samples on its west edge, the fabric's AHB on its
+north edge, and drives the trigger and the record stream from its east edge to
+the acquisition controller. The figures below come from the release run that
+the README names.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off set from the routed database into
-``build/views``:
+``build/views``. The views are built, never committed.
 
-============================ =================================================
-View                         Contents
-============================ =================================================
-``ozona_trg.gds``            the layout, with the standard cells merged in
-``ozona_trg.lef``            the abstract: outline, pins, obstructions on M1 to
-                             M7, supply pins on M9
-``ozona_trg_ss.lib``,        timing abstracts at SS and FF, each written in a
-``ozona_trg_ff.lib``         session of its own from an SDC without driving
-                             cells, with the clock latencies of the routed tree
-``ozona_trg.v``              the final netlist
-``ozona_trg.spef``           extracted parasitics
-``ozona_trg_func.sdc``       the functional constraints, with the port budgets
-                             taken against the routed clock arrivals
-``ozona_trg_shift.sdc``      the scan shift constraints, the same way
-============================ =================================================
+================================ ===============================================
+View                             Contents
+================================ ===============================================
+``ozona_trg.gds``                the layout, standard cells merged in; the SRAMs
+                                 stay as their LEF abstracts
+``ozona_trg.lef``                outline, pins, obstructions on M1 to M7,
+                                 supply pins on M9
+``ozona_trg_ss.lib``,            timing abstracts at SS and FF, each written in
+``ozona_trg_ff.lib``             a session of its own from constraints without
+                                 driving cells, functional mode
+``ozona_trg_latency.tsv``, .rst  insertion delay of every clock by mode and
+                                 corner (below)
+``ozona_trg.v``                  the routed netlist
+``ozona_trg.spef``               extracted parasitics
+``ozona_trg_func.sdc``           functional constraints, port budgets against
+                                 the routed clock arrivals
+``ozona_trg_shift.sdc``          scan shift constraints, the same way
+================================ ===============================================
 
-Clocks and start-up
--------------------
+The Liberty views carry setup, hold and clock-to-output arcs, and min and max
+clock tree path arcs on the clk_samp and hclk pins. clk_half and clk_qtr have
+no pin, so their sinks fold into the clk_samp arcs, and the clk_samp minimum
+there is the divider flops, which are no data sinks. Use the latency table for
+the divided clocks and for shift mode. The setup and hold arcs hold the
+block's derates, the clock-to-output arcs are nominal, so the top must apply
+the same derates (5%, and 10% on the SRAMs) to the view's cell delays.
+``make abstract-check`` compares the view in a wrapper with the flat block at
+every interface (``runs/2026-12-20-timing-abstract.rst``).
 
-clk_samp is the only functional clock input besides hclk. The block divides it
-by 2 and 4 itself, and ``div_sync`` sets the phase of the divided clocks and
-the block's time base. The acquisition controller must:
+Pins
+----
 
-1. hold ``rst_n`` low with clk_samp running, and pulse ``div_sync`` for one
-   clk_samp cycle at the edge before the one on which its own divided clock
-   rises;
-2. release ``rst_n``;
-3. pulse ``div_sync`` again if it needs the record timestamps to count from a
-   known edge, since a reset clears the timestamp without giving it an origin.
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, with the clock, reset and div_sync pins in the middle of the
+north edge. Positions run from the die's lower left corner along the edge.
+The supply pins are the M9 straps, VDD and VSS, 1.6 um wide on a 21.6 um pitch.
 
-The east ports are timed against clk_qtr as it leaves the divider, so the
-receiver's clock must rise with the block's clk_qtr. The timing abstract gives
-the insertion delay of each clock, and the deserializer and acquisition
-controller are balanced to the caps of the specification (350 ps on clk_samp,
-420 ps on the divided clocks).
+.. include:: pins.inc.rst
+
+Clocks
+------
+
+clk_samp enters on the north edge. Two flops clocked from the pin, ahead of
+the clk_samp tree, count modulo 4: clk_half is the inverted low bit
+(``u_clocks.u_div0/QN``) and clk_qtr the inverted high bit
+(``u_clocks.u_div1/QN``), so both rise on the same clk_samp edge and clk_half
+rises again two clk_samp edges later. The constraints generate them on those
+flop outputs with clk_samp as master (edges ``{1 3 5}`` and ``{1 5 9}``). A
+bypass mux after each flop passes clk_samp instead when ``test_mode`` is 1.
+hclk is asynchronous and meets clk_qtr only in the register bridge.
+
+The deserializer and the acquisition controller on the same root are balanced
+to these insertion delays (caps of 350 ps on clk_samp and 420 ps on the
+divided clocks). The mean is over the registers, early / late, and is the
+arrival that the port budgets count from.
+
+.. include:: latency.inc.rst
+
+Start-up and div_sync
+---------------------
+
+div_sync is timed at an input delay of 400 ps on clk_samp. When it is
+sampled high at edge ``j``, clk_qtr and clk_half rise together at edges
+``j + 1 + 4k``, and the timestamp counts from the clk_qtr cycle that starts at
+edge ``j + 1`` (the specification's Time base section). The acquisition
+controller:
+
+1. starts clk_samp and holds ``rst_n`` low;
+2. pulses ``div_sync`` for one clk_samp cycle, so that the divided clocks
+   start in its own phase and clear their power-up state;
+3. releases ``rst_n`` (and ``hresetn`` on the fabric's side) at least four
+   clk_samp cycles later;
+4. pulses ``div_sync`` again whenever it needs the record timestamps to count
+   from a known edge.
+
+Each reset is synchronized inside the block per domain, and no port takes a
+transfer while the logic behind it is in reset (the AHB slave answers ERROR).
 
 Trigger position
 ----------------
 
-A trigger is raised 13 clk_qtr cycles after the aligned cycle of the matched
-word. For a word on the latest trio, the aligned cycle is the cycle that holds
-the word's last sample. For a word on a leading trio it is that cycle plus the
-trio's deskew delay. TRIG_INFO gives the trio and its delay for each trigger,
-and the controller subtracts the delay to place the trigger in its
-pre-trigger buffer.
+A trigger rises 13 clk_qtr cycles after the aligned cycle of its matched word.
+For a word on the latest trio, the aligned cycle holds the word's last
+sample; for a word on a leading trio it is that cycle plus the trio's deskew
+delay. ``trig_pos`` is the word's fine position in its clk_qtr cycle (16
+phases of 4 clk_samp cycles). TRIG_INFO latches the trio and its delay with
+each trigger, and TRIG_TIME the aligned cycle. The controller places the last
+sample of the matched word at
+
+    (trigger cycle - 13 - delay of that trio) x 4 clk_samp cycles + trig_pos / 16
+
+on its own clk_qtr grid. For a header match the matched word is the latest H2
+of the copies judged up to the one used, which is a word of trio 0 when both
+of its copies are bad (see the specification's Matchers and trigger section).
 
 Port timing
 -----------
@@ -67,14 +119,34 @@ samp_data, valid  clk_samp     input 420 ps
 div_sync          clk_samp     input 400 ps
 AHB               hclk         input and output 2.7 ns
 trig_*, rec_*     clk_qtr      output 1.9 ns; rec_ready input 1.7 ns
-scan              clk_samp     40% of the shift period
+scan              clk_samp     40% of the shift period (10 ns)
 ================= ============ ==========================================
 
 Budgets count from the mean clock arrival at the port registers. Inputs are
-assumed to be driven by a BUFx4f cell and outputs to drive 4 fF.
+taken as driven by a BUFx4f cell and outputs as driving 4 fF. What the top
+must respect:
 
-Power
------
+- Hold at the ports is the block's own at FF, with 0 ps of external delay.
+  The AHB inputs have the least margin (about 9 ps); the top must not add
+  clock skew against them without buffering the data.
+- The east outputs are timed against the block's clk_qtr. The receiver's
+  clock must rise with it, so the controller's divided clock must come from
+  the same div_sync.
+- The SRAM views are typical only. The constraints give them twice the
+  derate of the cells, and every path through an SRAM is an estimate.
+- Scan: 16 chains, chain 15 on the hclk registers and chains 0 to 14 on the
+  acquisition registers, all shifted on clk_samp with ``test_mode`` and
+  ``scan_en`` high. The scan flops have an inverting output, so a chain can
+  invert from scan_in to scan_out; the table gives each chain's length and
+  polarity.
 
-The supply pins are the block's M9 straps. The static drop limit of 3% is the
-block's own share; the chip's grid adds its drop on top.
+.. include:: scan.inc.rst
+
+Power and IR drop
+-----------------
+
+The block draws its supplies through the M9 straps. Its static IR drop at the
+workload's power, fed at the straps' ends, is given in the README with its
+run; the specification allows 3% per rail for the whole path, so the chip's
+grid must keep to the remainder. Power at the workload (all trios at 4.0
+Gsym/s) is given in the same table.

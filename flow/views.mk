@@ -8,7 +8,7 @@ VIEWS_INPUTS := $(FLOW_DIR)/15_final.odb $(FLOW_DIR)/final.gds constraints/func.
 	flow/settings.tcl flow/stage.tcl flow/views_layout.tcl flow/views_liberty.tcl flow/views_latency.tcl \
 	flow/views_latency.py
 
-.PHONY: views abstract-check abstract-check-bad
+.PHONY: views latency-table abstract-check abstract-check-bad
 
 # One router session: $(call views_session,SCRIPT,LOG,SETTINGS)
 views_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_THREADS=$(VIEWS_THREADS) $(3) \
@@ -42,6 +42,10 @@ $(VIEWS_WORK)/views.done: $(VIEWS_INPUTS)
 		--tsv $(VIEWS_DIR)/ozona_trg_latency.tsv --rst $(VIEWS_DIR)/ozona_trg_latency.rst
 	ls -l $(VIEWS_DIR)
 	touch $@
+
+# Latency table of the integration notes
+latency-table: $(VIEWS_WORK)/views.done
+	cp $(VIEWS_DIR)/ozona_trg_latency.rst doc/latency.inc.rst
 
 # Timing abstract against the flat block
 # The flat block with its extracted parasitics and the Liberty view in a wrapper are timed
