@@ -73,6 +73,15 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 49,724 cells, 59.1%
+   * - route-5
+     - 2c42967 (event queue of 64 entries)
+     - detailed route, GDS; sign-off timing, logic and layout groups
+     - +130 / +285 / +190
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 55,362 cells, 63.8%
 
 Records
 -------
@@ -86,6 +95,10 @@ Records
 - :doc:`2026-12-20-signoff-route3`: the first whole sign-off, its three failed
   checks and their fixes.
 - :doc:`2026-12-20-signoff-route4`: the whole sign-off that passed.
+- :doc:`2026-12-20-divided-clock-forms`: the divided clocks on the divider
+  flops, and why the clock-tree stage keeps them on the muxes.
+- :doc:`2026-12-20-timing-abstract`: the hand-off Liberty view against the
+  flat block.
 
 ``signoff.csv`` holds the main figures of route-4, written by ``signoff run
 --record``.
