@@ -41,6 +41,7 @@ signoff: final gds views latency-table abstract-check abstract-check-bad picture
 	$(MAKE) scan-table
 	$(MAKE) four-state
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) worst-paths
 
 # Scan shift and four-state reset simulations
 SCAN_DIR := build/scan

@@ -175,6 +175,23 @@ clock-forms: $(FLOW_DIR)/15_final.timing flow/clock_forms.tcl
 	done
 	cat $(FORMS_DIR)/*.txt
 
+# Worst paths of the final layout with the sign-off's own extraction, for the run record:
+# setup at SS by clock pair, interface and SRAM in func, hold at FF in func and shift
+PATHS_DIR := $(FLOW_DIR)/paths
+SIGNOFF_PARASITICS ?= build/signoff/ozona_trg/parasitics
+.PHONY: worst-paths
+worst-paths: $(FLOW_DIR)/15_final.odb flow/worst_paths.tcl
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	for session in func.SS func.FF shift.FF; do \
+		mode=$${session%.*}; corner=$${session#*.}; \
+		test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "no $(SIGNOFF_PARASITICS)/$$corner.spef"; exit 1; }; \
+		PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+			PATHS_OUT=$(PATHS_DIR)/$$session.txt $(call route_stage,flow/worst_paths.tcl) \
+			> $(FLOW_LOGS)/worst_paths.$$session.log 2>&1 || { tail -30 $(FLOW_LOGS)/worst_paths.$$session.log; exit 1; }; \
+	done
+	grep -h -A1 '^== ' $(PATHS_DIR)/*.txt | grep -E '^== |^Startpoint' | paste - - | cut -c1-160
+
 # GDS: the final DEF streamed with the kit's cell layouts. The SRAMs ship no layout
 # and stay as the abstracts of their LEF views.
 KIT := $(FLOW_HOME)/platforms/asap7

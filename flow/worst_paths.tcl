@@ -1,0 +1,58 @@
+# Worst paths of the final layout with the sign-off's extracted parasitics, one mode and corner
+# a session: setup at SS by clock pair, interface and SRAM, hold at FF
+source flow/stage.tcl
+set corner $::env(PATHS_CORNER)
+set mode $::env(PATHS_MODE)
+set out [open $::env(PATHS_OUT) w]
+
+set ::clock_tree_built 1
+foreach lib [concat [dict get [list SS $slow_libs FF $fast_libs] $corner] $macro_libs] {
+    read_liberty $lib
+}
+read_db $flow_dir/15_final.odb
+read_spef $::env(PATHS_SPEF)
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set_propagated_clock [all_clocks]
+
+proc worst {title side args} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
+    if {![llength $ends]} {
+        puts $::out "== $title: no path"
+        return
+    }
+    puts $::out "== $title"
+    with_output_to_variable text {
+        report_checks -path_delay $side -group_path_count 1 -fields {fanout cap slew} -digits 1 {*}$args
+    }
+    puts $::out $text
+}
+
+if {$corner eq "SS" && $mode eq "func"} {
+    set clocks {clk_samp clk_half clk_qtr}
+    foreach launch $clocks {
+        foreach capture $clocks {
+            worst "$launch to $capture" max -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+    worst "hclk to clk_qtr" max -from [get_clocks hclk] -to [get_clocks clk_qtr]
+    worst "clk_qtr to hclk" max -from [get_clocks clk_qtr] -to [get_clocks hclk]
+    worst "sample bus in" max -from [get_ports {samp_data[*] samp_valid}]
+    worst "div_sync in" max -from [get_ports div_sync]
+    worst "AHB in" max -from [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+    worst "AHB out" max -to [get_ports {hreadyout hresp hrdata[*]}]
+    worst "trigger and records out" max -to [get_ports {trig_valid trig_pos[*] trig_src[*] rec_valid rec_data[*]}]
+    worst "rec_ready in" max -from [get_ports rec_ready]
+    set sram_outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend sram_outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    worst "from an SRAM output" max -through $sram_outputs
+} else {
+    worst "$mode hold" min
+}
+close $out
