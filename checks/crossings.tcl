@@ -246,11 +246,15 @@ proc registers_behind {instance} {
             foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
                 set cell [$load instance]
                 set name [get_full_name $cell]
-                if {[dict exists $seen $name]} continue
-                dict set seen $name 1
+                # Every register pin counts: the next stage can take the net on its scan
+                # input and again on its D input behind an inverter.
                 if {[dict exists $::register_cells $name]} {
                     lappend found [get_full_name $load]
-                } elseif {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
+                    continue
+                }
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                if {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
                     lappend work $cell
                 }
             }
