@@ -14,15 +14,31 @@ read_spef $::env(PATHS_SPEF)
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set_propagated_clock [all_clocks]
 
+# The worst of the paths that the filters give, whatever its path group; with registers_only,
+# the worst whose start and end are not ports
 proc worst {title side args} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
-    if {![llength $ends]} {
+    set registers_only [expr {[lindex $args 0] eq "registers_only"}]
+    if {$registers_only} {
+        set args [lrange $args 1 end]
+    }
+    set ends [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+        -sort_by_slack {*}$args]
+    set chosen ""
+    foreach end $ends {
+        set start [get_property $end startpoint]
+        set finish [get_property $end endpoint]
+        if {!$registers_only || (![$start is_top_level_port] && ![$finish is_top_level_port])} {
+            set chosen $end
+            break
+        }
+    }
+    if {$chosen eq ""} {
         puts $::out "== $title: no path"
         return
     }
     puts $::out "== $title"
     with_output_to_variable text {
-        report_checks -path_delay $side -group_path_count 1 -fields {fanout cap slew} -digits 1 {*}$args
+        sta::report_path_ends [list $chosen]
     }
     puts $::out $text
 }
@@ -31,11 +47,12 @@ if {$corner eq "SS" && $mode eq "func"} {
     set clocks {clk_samp clk_half clk_qtr}
     foreach launch $clocks {
         foreach capture $clocks {
-            worst "$launch to $capture" max -from [get_clocks $launch] -to [get_clocks $capture]
+            worst "$launch to $capture" max registers_only -from [get_clocks $launch] \
+                -to [get_clocks $capture]
         }
     }
-    worst "hclk to clk_qtr" max -from [get_clocks hclk] -to [get_clocks clk_qtr]
-    worst "clk_qtr to hclk" max -from [get_clocks clk_qtr] -to [get_clocks hclk]
+    worst "hclk to clk_qtr" max registers_only -from [get_clocks hclk] -to [get_clocks clk_qtr]
+    worst "clk_qtr to hclk" max registers_only -from [get_clocks clk_qtr] -to [get_clocks hclk]
     worst "sample bus in" max -from [get_ports {samp_data[*] samp_valid}]
     worst "div_sync in" max -from [get_ports div_sync]
     worst "AHB in" max -from [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
