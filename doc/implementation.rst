@@ -1,8 +1,8 @@
 OZONA-TRG implementation plan
 =============================
 
-OZONA-TRG is one flat level, ``ozona_trg``, with about 50,000 cells and seven
-SRAMs. This page derives the main sizes and margins and sets out the
+OZONA-TRG is one flat level, ``ozona_trg``, with 55,355 cells and seven
+SRAMs (the estimate was 50,000). This page derives the main sizes and margins and sets out the
 floorplan, the clocking and the power grid that the flow scripts build.
 
 Rates

@@ -2,8 +2,11 @@ OZONA-TRG release 1.0
 =====================
 
 Release 1.0 is the commit of ``main`` whose message begins "Release 1.0". Its
-figures are those of ``make signoff`` on a clean clone of that commit, which
-the README's table quotes and ``runs/signoff.csv`` holds.
+design is that of 5c14d31, whose clean run (route-6) gave SIGNOFF PASS; the
+README's table quotes that run and ``runs/signoff.csv`` holds its figures.
+After 5c14d31 only documents, run records and the worst-path report script
+changed. The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of the release commit, is recorded in the route-6 run record.
 
 Changes since RTL freeze
 ------------------------

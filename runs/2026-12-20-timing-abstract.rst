@@ -1,35 +1,32 @@
 Timing abstract against the flat block
 ======================================
 
-The rules of ``flow/views.mk`` built the hand-off set into
-``build/h_views/views`` from the routed database of route-4
-(``build/flow/15_final.odb``, whose clock maxima are the 310.6, 315.0 and
-333.3 ps of that run), with ``make -o`` holding the layout as it was. It took
-46 s in seven router sessions of 4 threads, two at a time. The Liberty views
-at SS and FF each come from a session of their own, with constraints that
-have no driving cell. The clock insertion table is written beside them from
-the other four sessions, one for each mode and corner, with the constraints as
-they stand:
+``make views`` built the hand-off set from the routed database of route-6,
+the clean run of 5c14d31 (the layout of the 64-entry event queue), in seven
+router sessions of 4 threads, two at a time. The Liberty views at SS and FF
+each come from a session of their own, with constraints that have no driving
+cell. The clock insertion table is written beside them from the other four
+sessions, one for each mode and corner:
 
 ========  =====  ======  =====  =======  =============  =======
 Clock     Mode   Corner  Sinks  Min, ps  Mean, ps       Max, ps
 ========  =====  ======  =====  =======  =============  =======
-clk_samp  func   SS      2198   244.3    259.0 / 302.6  310.6
-clk_half  func   SS      2676   250.9    255.5 / 300.8  315.0
-clk_qtr   func   SS      5095   261.5    270.7 / 321.4  333.3
-hclk      func   SS      142    106.4    107.5 / 128.4  129.8
-clk_samp  shift  SS      2198   244.3    259.0 / 302.6  310.6
-clk_half  shift  SS      2676   176.4    181.0 / 216.5  230.7
-clk_qtr   shift  SS      5095   183.2    192.4 / 231.0  243.0
-hclk      shift  SS      142    86.3     87.4 / 106.9   108.3
-clk_samp  func   FF      2198   140.8    154.3 / 178.5  186.0
-clk_half  func   FF      2676   149.2    152.2 / 177.2  186.9
-clk_qtr   func   FF      5095   154.4    159.7 / 187.9  195.6
-hclk      func   FF      142    62.5     63.6 / 75.0    75.9
-clk_samp  shift  FF      2198   140.8    154.3 / 178.5  186.0
-clk_half  shift  FF      2676   109.0    112.0 / 131.0  140.7
-clk_qtr   shift  FF      5095   112.3    117.7 / 138.7  146.5
-hclk      shift  FF      142    49.8     50.8 / 60.3    61.2
+clk_samp  func   SS      2198   280.7    286.6 / 335.1  340.7
+clk_half  func   SS      4247   267.0    271.4 / 319.1  323.5
+clk_qtr   func   SS      5098   297.0    302.3 / 355.9  365.6
+hclk      func   SS      142    110.8    112.9 / 134.1  137.7
+clk_samp  shift  SS      2198   280.7    286.6 / 335.1  340.7
+clk_half  shift  SS      4247   179.8    184.2 / 221.0  225.4
+clk_qtr   shift  SS      5098   202.4    207.7 / 246.6  256.3
+hclk      shift  SS      142    91.7     93.8 / 113.8   117.3
+clk_samp  func   FF      2198   163.9    171.4 / 198.0  204.6
+clk_half  func   FF      4247   154.8    158.5 / 184.6  188.9
+clk_qtr   func   FF      5098   174.9    177.8 / 207.8  214.4
+hclk      func   FF      142    64.4     66.7 / 78.4    81.2
+clk_samp  shift  FF      2198   163.9    171.4 / 198.0  204.6
+clk_half  shift  FF      4247   109.2    112.8 / 132.6  136.9
+clk_qtr   shift  FF      5098   125.5    128.4 / 150.0  156.6
+hclk      shift  FF      142    52.1     54.5 / 64.3    67.1
 ========  =====  ======  =====  =======  =============  =======
 
 The figures are rising-edge arrivals at the register and SRAM clock pins (the
@@ -44,8 +41,8 @@ The Liberty writer carries part of this. It puts min and max clock tree path
 arcs on the clk_samp and hclk pins, as nominal delays from the pin over its
 input slew, for the functional mode only. clk_half and clk_qtr have no pin of
 their own, so their sinks fold into the clk_samp arcs: at SS and zero slew
-the clk_samp minimum of 14.3 ps is the divider flops and the maximum of
-303.5 ps the latest clk_qtr flop. The table is therefore the reference for
+the clk_samp minimum is the divider flops and the maximum the latest clk_qtr
+flop. The table is therefore the reference for
 the divided clocks, for shift mode and for the spread of clk_samp. We also
 found that the view's setup and hold arcs hold the block's derates while its
 clock-to-output arcs are nominal, so a top level must apply the same derates
@@ -64,34 +61,35 @@ of all three acquisition clocks).
 ============== ===== ========== ============== ========== ===========
 Interface      Check Flat, ps   Abstract, ps   Difference Flat credit
 ============== ===== ========== ============== ========== ===========
-sample bus     setup 141.27     141.22         -0.05      0
-div_sync       setup 147.04     146.90         -0.14      0
-AHB inputs     setup 1767.47    1767.60        +0.13      0
-AHB outputs    setup 1751.62    1736.46        -15.16     14.70
-trigger        setup 1369.31    1335.42        -33.89     32.99
-record stream  setup 1104.33    1075.11        -29.22     28.18
-rec_ready      setup 1709.90    1709.38        -0.52      0
-scan_in        setup 154.60     154.54         -0.06      0
-scan_out       setup 237.51     237.63         +0.12      0
-sample bus     hold  70.68      70.78          +0.10      0
-div_sync       hold  70.98      71.13          +0.15      0
-AHB inputs     hold  9.43       9.27           -0.16      0
-AHB outputs    hold  125.74     117.67         -8.06      8.02
-trigger        hold  67.20      52.04          -15.16     15.03
-record stream  hold  54.42      39.26          -15.16     15.03
-rec_ready      hold  24.77      24.57          -0.20      0
-scan_in        hold  12.13      12.36          +0.23      0
-scan_out       hold  40.48      40.37          -0.11      0
+sample bus     setup 141.26     141.87         +0.60      0
+div_sync       setup 129.70     130.20         +0.49      0
+AHB inputs     setup 1836.92    1837.11        +0.19      0
+AHB outputs    setup 1673.08    1657.37        -15.71     14.86
+trigger        setup 1124.77    1091.16        -33.61     32.81
+record stream  setup 981.24     947.60         -33.64     32.81
+rec_ready      setup 1701.04    1701.04        +0.00      0
+scan_in        setup 189.31     189.89         +0.58      0
+scan_out       setup 249.31     249.29         -0.01      0
+sample bus     hold  60.40      60.15          -0.25      0
+div_sync       hold  61.74      61.53          -0.21      0
+AHB inputs     hold  10.52      10.28          -0.24      0
+AHB outputs    hold  142.19     131.51         -10.68     10.61
+trigger        hold  70.44      52.61          -17.83     18.03
+record stream  hold  73.41      55.45          -17.96     18.03
+rec_ready      hold  21.34      21.08          -0.25      0
+scan_in        hold  23.70      23.51          -0.19      0
+scan_out       hold  36.73      36.88          +0.15      0
 ============== ===== ========== ============== ========== ===========
 
-Every input agrees within 0.52 ps. The AHB, trigger and record outputs lose 8
+Every input agrees within 0.6 ps. The AHB, trigger and record outputs lose 10
 to 34 ps in the abstract, and that loss is the flat block's clock reconvergence
 credit (last column): an output budget counts from a reference register inside
 the block, which shares the upper tree with the launching flop, and the flat
 timing takes back the early and late derates on that shared part. In the
 wrapper the reference is a number from the table, so there is no shared path
 and the abstract stays pessimistic by exactly that credit. With the credit
-taken off, the largest residual is 1.04 ps (record stream, setup). It comes
+taken off, the largest residual is 0.89 ps (record stream, setup); on the
+route-4 layout, where the check was first run, it was 1.04 ps. It comes
 from the flat reference register sitting up to 0.6 ps from the mean arrival
 and from the wrapper's port drivers seeing the view's pin loads.
 
@@ -107,10 +105,12 @@ fails:
 
 ::
 
-    FAIL setup trigger       flat   1369.31 abstract   1064.70 difference  -304.61 credit  32.99 residual -271.65 at trig_src[0] (clk_qtr->clk_qtr)
-    FAIL setup record_ready  flat   1709.90 abstract   2030.73 difference   320.84 credit   0.00 residual  320.84 at rec_ready (clk_qtr->clk_qtr)
-    FAIL hold  record_ready  flat     24.77 abstract   -135.16 difference  -159.93 credit   0.00 residual -159.93 at rec_ready (clk_qtr->clk_qtr)
-    FAIL abstract: 6 interface checks beyond 3.0 ps
+    FAIL setup trigger       flat   1124.77 abstract    788.89 difference  -335.88 credit  32.81 residual -303.07 at trig_valid (clk_qtr->clk_qtr)
+    FAIL setup record_ready  flat   1701.04 abstract   2056.92 difference   355.88 credit   0.00 residual  355.88 at rec_ready (clk_qtr->clk_qtr)
+
+On route-6 the other interfaces fail too, by 6 to 33 ps, because the bad
+table keeps route-4's other rows; the target judges only the clk_qtr
+interfaces.
 
 Not compared: shift mode, since the views are written from the functional
 constraints, the reset inputs (timed by a maximum delay without clock

@@ -82,6 +82,15 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 55,362 cells, 63.8%
+   * - route-6
+     - 5c14d31, clean clone
+     - detailed route, GDS, views; whole sign-off: PASS
+     - +130 / +285 / +189 (sign-off +130.0)
+     - 0
+     - +10.2 (sign-off +9.9)
+     - 0
+     - 0
+     - 55,355 cells, 63.8%
 
 Records
 -------
@@ -99,6 +108,11 @@ Records
   flops, and why the clock-tree stage keeps them on the muxes.
 - :doc:`2026-12-20-timing-abstract`: the hand-off Liberty view against the
   flat block.
+- :doc:`2026-12-20-crossings-and-clocks`: the crossing report and the clock
+  insertion and spread at SS and FF.
+- :doc:`2026-12-20-signoff-route6`: the clean run of 5c14d31, its worst paths
+  and the release run.
+- :doc:`2026-12-20-drc-windows`: further draws of the DRC windows.
 
-``signoff.csv`` holds the main figures of route-4, written by ``signoff run
---record``.
+``signoff.csv`` holds the main figures of route-6, written by ``make signoff
+SIGNOFF_FLAGS=--record``.

@@ -3,16 +3,16 @@ ozona_trg,bench_cycles,46505
 ozona_trg,bench_decoded_gsym_s,4.1534
 ozona_trg,bench_lost_packets,0
 ozona_trg,bench_stream_gap_cycles,0
-ozona_trg,cell_area_um2,8288.74
+ozona_trg,cell_area_um2,9241.42
 ozona_trg,core_area_um2,20370
 ozona_trg,die_area_um2,21629.7
 ozona_trg,excepted_endpoints,190
 ozona_trg,exceptions,9
-ozona_trg,hold_slack_ns,0.00983
+ozona_trg,hold_slack_ns,0.009903
 ozona_trg,max_delays_ns,3.76472
 ozona_trg,period_ns,0.94118
-ozona_trg,power_mw,48.132
-ozona_trg,setup_slack_ns,0.144055
-ozona_trg,synth_cells,49724
-ozona_trg,timed_endpoints,52327
-ozona_trg,wire_length_um,403762
+ozona_trg,power_mw,49.1833
+ozona_trg,setup_slack_ns,0.130035
+ozona_trg,synth_cells,55355
+ozona_trg,timed_endpoints,60197
+ozona_trg,wire_length_um,437628

@@ -7,83 +7,103 @@ across up to 1,024 UI of skew, and raises a trigger 13 clk_qtr cycles after a
 programmed header or payload pattern. It writes one 128-bit record per packet
 into a ping-pong decode table of four SRAMs, read over a valid/ready stream or
 AHB. It is built flat in ASAP7 at 1.0625 GHz with clk_samp / 2 and / 4
-domains, about 50,000 cells and seven SRAMs.
+domains, 55,355 cells and seven SRAMs, on a die of 131.76 x 164.16 um.
 
-![Layout](doc/layout.png)
+![Layout: standard cells coloured by unit, from the front ends in the west to the records in the east](doc/layout.png)
 
 ## Status
 
-**SIGNOFF PASS** on the layout of the RTL frozen at 4096d14 with the grid of
-f9e9985: `signoff run signoff/ozona_trg.toml` passed 28 checks in both modes
-(func and shift) at SS, TT and FF, with five not applicable (frozen, antenna,
-rebuilt, levels, faults) and record written for the first time. The project's
-own scripts pass on the same final layout: scan shift, four-state reset, clock
-insertion and skew, SLVT share and utilisation. The layout of that run was
-built from a clean clone by the committed make targets and then signed off in
-the working tree; the run is recorded in
-[runs/2026-12-20-signoff-route4.rst](runs/2026-12-20-signoff-route4.rst).
+**SIGNOFF PASS**, release 1.0 (the commit of `main` whose message begins
+"Release 1.0"; see [doc/release-1.0.rst](doc/release-1.0.rst)). `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 5c14d31 (route-6) rebuilt every
+stage to GDS and the hand-off views, passed the project's own scripts, and
+gave SIGNOFF PASS at `ozona_trg` in func and shift: 28 checks passed, with
+frozen, antenna, rebuilt, levels, faults and record not applicable.
+`signoff/pending` is empty. The table below quotes that run, and
+`runs/signoff.csv` holds its figures. The release commit differs from
+5c14d31 in documents, run records and the worst-path report script only.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of the release commit
+is its own run, and its record goes into
+[runs/2026-12-20-signoff-route6.rst](runs/2026-12-20-signoff-route6.rst) when
+it ends.
 
-RTL freeze is declared at commit 4096d14. The outline (52% starting
-utilisation, 1.25 to 1) is fixed from there, and a later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze was declared at 4096d14, and the outline is fixed from there. The
+RTL changed twice after freeze, each for a failing directed test: the deskew
+event queue went from 32 to 64 entries, and a header match now refers to the
+last header word that its choice waited for.
 
 Open, and not covered by the sign-off:
 
 - The seven-symbol demapping is the design's own radix-5 rule, and the header
   layout follows CSI-2 only in outline (see the specification, Demapping).
-- Three of the 30 mutants over all modules and one of the 20 in control logic
-  survive, above the bars; each needs a stimulus that no port can time closely
-  enough, or changes power only. They are listed in
-  [runs/2026-12-20-mutants.rst](runs/2026-12-20-mutants.rst).
+- Three mutant survivors change no port (a trio gate's test input, its drain
+  count, and a time base reset constant). Unit testbenches catch each of them
+  (`make bench-unit-mutants`), but the sign-off counts only benches of the
+  whole block ([runs/2026-12-20-mutants.rst](runs/2026-12-20-mutants.rst)).
 - In zero-delay simulation a divided-clock register sees the value that a
   clk_samp register launches on the same edge, which silicon does not. Every
-  clk_samp to divided-clock crossing is therefore built so that its value is
-  stable at the shared edge, and only timing analysis checks those paths.
-- The DRC deck ran on 48 of the die's 238 windows, as the sign-off command
-  samples them.
+  such crossing is built so that its value is stable at the shared edge, and
+  only timing analysis checks those paths.
+- DRC: the sign-off command checks 48 of the die's 238 windows a run. Six
+  further draws passed and, with the whole run's, checked 179 of the 229
+  windows that 100 draws reach; the windows wholly over the record SRAMs'
+  abstracts are never drawn. The rest are unchecked
+  ([runs/2026-12-20-drc-windows.rst](runs/2026-12-20-drc-windows.rst)).
+- Traffic with code errors in most clk_half cycles can fill the 64-entry
+  event queue at delays above about 30 rows. This is an estimate from the
+  entry rate; no test runs it.
+- The SRAM timing views are typical only, so every path through an SRAM is an
+  estimate with a 10% derate.
+- Hold at FF has about 10 ps of margin, and clk_samp 9.3 ps under its
+  insertion cap.
+- The starting utilisation of the release netlist on the frozen outline is
+  56.1% (51.9% for the freeze netlist that set it), and the cell count is
+  10% above the estimate of 50,000, both from the deeper event queue.
+- The Liberty views carry clock latencies for clk_samp and hclk only; the
+  divided clocks' and the shift mode's are in the latency table of the views
+  and the integration notes.
 
-The design is one flat level, so sign-off's own timing is already flat timing.
-The SRAMs have typical-only timing views, so every path through them is an
-estimate with a 10% derate. `signoff/pending` holds one item of the project's
-own: the locked cell limit is twice the planned size.
+The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Measured | Source (route-4) |
+| Target | Limit | Measured | Source (route-6) |
 |---|---|---|---|
-| Setup at SS, 5% OCV, func / shift | >= 0 | +144.1 ps / +4.31 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.8 ps / +10.9 ps | whole sign-off |
-| Clock insertion, clk_samp | <= 350 ps | 310.6 ps | `checks/clock_tree`, final database |
-| Clock insertion, clk_half / clk_qtr | <= 420 ps | 315.0 / 333.3 ps | `checks/clock_tree`, final database |
-| Skew within a domain and at crossing pairs | <= 80 ps | 46.1 ps | `checks/clock_tree`, final database |
-| Clock slew at TT | <= 60 ps | 29.6 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.06% | `checks/slvt_share` |
-| Starting / final utilisation | 52% | 51.9% / 59.1% | `checks/utilisation` |
-| Outline | 1.25 : 1 | core 127.44 x 159.84 um (1.254), die 131.76 x 164.16 um | whole sign-off |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | `make clock-tree` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | `make clock-tree` |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | `make clock-tree` |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | `make crossings` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | whole sign-off goals |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% now | `checks/utilisation` |
 | Signal layers | M1 to M7, M8 and M9 power | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.81% (12.7 mV), fed at the M9 pins | whole sign-off |
-| Power, workload at TT | | 48.1 mW, 34.2 mW of it in the SRAMs | whole sign-off |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | whole sign-off |
 | Decoded rate, slowest trio | >= 4.0 Gsym/s | 4.1534 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | testbench workload |
+| Lost packets | 0 | 0 | testbench workload and skew |
 | Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | testbench latency and skew |
-| Cells | about 50,000 | 49,724 synthesized, MATCHERS = 6 | whole sign-off size |
-| Router violations, overflow | 0 | 0, 0 | whole sign-off; global route log |
-| DRC, LVS | no class beyond a stock block's | pass, pass | whole sign-off |
-| Coverage, lines / branches | >= 90% | 98.3% / 96.6% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 90% / 95% | whole sign-off |
-| Scan chains flushed | 16 | 16, longest 732 flops | `make scan-check` on the final netlist |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | testbench latency, skew, match_header |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | whole sign-off size |
+| Router violations, overflow | 0 | 0, 0 | route log; global route log |
+| DRC, LVS | no class beyond a stock block's | pass, pass | whole sign-off and further DRC draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | whole sign-off |
+| Scan chains flushed | 16 | 16, longest 849 flops | `make scan-check` on the final netlist |
 | No unknown control output after reset | pass | pass | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports and registers), implementation plan (sizes, floorplan, clocking), integration notes, design review |
+| `doc/` | specification, interface (ports and registers), implementation plan (sizes, floorplan, clocking), integration notes, design review, release note |
 | `rtl/` | the SystemVerilog RTL, one module per file; `macros/` holds the SRAM simulation models |
 | `model/`, `tests/cases/` | the reference model and the generated test cases it checks |
-| `tb/` | the top-level testbench (`tb/ozona_tb.sv`) and the unit testbenches (`tb/unit/`) |
+| `tb/` | the top-level testbench (`tb/ozona_tb.sv`) and the unit testbenches (`tb/unit/`, `tb/bench.mk`) |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
-| `checks/` | the project's own checks: floorplan, clock insertion and skew, SLVT share, utilisation, scan shift, four-state reset |
+| `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -102,16 +122,25 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the model's unit tests, checks that the generated cases are current,
-runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through
-global placement with its checks, the floorplan check, the early sign-off run
-on the placed design, the equivalence proof of that netlist against the RTL,
-and the four-state reset simulation. It also shows the four-state run and the
-layout checks failing on their bad inputs. It takes about 14 minutes.
+runs `signoff run --only lock,design,bench,coverage,mutants`, the unit
+testbenches and the mutants that only they show, the four-state reset
+simulation, the flow through global placement with its checks, the floorplan
+check, the early sign-off run on the placed design, and the equivalence proof
+of that netlist against the RTL. It also shows the four-state run, the
+floorplan, crossing and clock checks failing on their bad inputs. It took
+15 minutes in a clean clone with an empty HOME.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-project's own checks (the scan shift simulation on the final netlist, the
-four-state reset, the clock, SLVT and utilisation checks) and the whole
-sign-off. `make views` builds the hand-off
-set (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views`.
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views, checks the timing abstract against the flat block, runs the
+project's own checks on the final layout (crossings, clock insertion and
+spread at SS and FF, SLVT share, utilisation, the scan shift simulation on
+the final netlist, the four-state reset), writes the layout picture and the
+generated tables of the integration notes, runs the whole sign-off, and
+reports the worst paths. `SIGNOFF_FLAGS=--record` or `--release` is passed to
+the sign-off command. It took about an hour on 15 cores.
+
+`make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
+[doc/integration.rst](doc/integration.rst).
 
 `build/` is a working folder and is never committed.
