@@ -9,17 +9,16 @@ and of the release: the DEF is byte-identical, and the GDS differs only in the
 date fields of its structure headers. Every draw passed, with no marker
 beyond the rules that stock blocks break too.
 
-To choose the seeds, the first minutes of 100 draws were run until each had
+To choose the seeds, the first minutes of 137 draws were run until each had
 written its window files, and each window was identified by its content (the
-shape count and extent on every layer). The 100 draws together reached 229
-distinct windows. Windows wholly over the record SRAMs, whose abstracts are
-black boxes with no layout, were never drawn, and the number of new windows
-per draw was still rising slowly at 100, so a few more windows may be
-reachable. Seeds were then run in the order that covers the most windows not
-yet checked.
+shape count and extent on every layer). The 137 draws together reached 234
+distinct windows of the 238; the number of new windows per draw had fallen
+to about one in ten draws, so a few windows come up very seldom. Seeds were
+run in the order that covers the most windows not yet checked, until the
+time set aside for them ran out.
 
 =============== ======== ===================================
-Seed            Result   Windows checked (of 229 drawn)
+Seed            Result   Windows checked (of 234 drawn)
 =============== ======== ===================================
 none (route-6)  pass     48
 1               pass     81
@@ -28,33 +27,47 @@ none (route-6)  pass     48
 7               pass     155
 28              pass     169
 64              pass     179
+21              pass     186
+31              pass     192
+60              pass     198
+111             pass     203
+106             pass     207
+23              pass     210
+80              pass     213
 =============== ======== ===================================
 
-Map of the windows by position, north at the top: ``#`` checked, ``o``
-drawn in the survey but not yet checked, ``.`` never drawn.
+The 13 further draws took 13 to 23 minutes each with 4 threads on a loaded
+machine, about an hour of core time each. 213 windows, 90% of the die's 238,
+have now been checked once or more, all clean. 21 windows that the survey
+reached and about 4 that it never reached are unchecked. The greedy order
+needs about 20 more draws for the 21, because most of them come up in few
+seeds.
+
+Map of the windows, north at the top, placed by the centre of the shapes
+that each holds: ``#`` checked, ``o`` reached but not checked, ``.`` no
+window placed there.
 
 ::
 
-    #o#####o..#o..
-    #####o##..oo..
-    #####o##..##..
-    ########..o#..
-    ######o#..o#..
-    ######o#..##..
+    ########..#o..
     ########..##..
-    oo######..##..
-    o####o##..##..
+    ########..##..
+    ########..##..
+    ########..##..
+    ########..##..
+    ########..##..
+    ########..##..
+    ########..##..
     o####o########
-    ##o###o#######
     ##############
-    #####o#######o
-    #####o##o#####
-    #############o
     ##############
-    #########oo##o
+    ##############
+    ##############
+    ##############
+    ##############
+    ##############
 
-The positions come from the centre of each window's shapes, so a window at
-the edge of an SRAM can show one column off. Each draw takes about an hour
-of core time, and the remaining 50 windows need over 20 more draws by the
-same choice, because most of them come up in few seeds. The windows not yet
-checked are listed as open in the README.
+A window over the record SRAMs holds little but the long straps and wires
+that cross it, so its centre falls where those shapes lie, and the empty
+columns over the SRAMs in the map are windows placed elsewhere, not windows
+missed. The count by content above is the one that holds.

@@ -169,3 +169,23 @@ The hold path at FF, in both modes:
 The sign-off's own ``timing/func/SS/setup.rpt`` holds the worst paths by path
 group, and its worst clk_samp figure (+130.0 ps) is the div_sync input path
 above, which the pair table leaves out because it starts at a port.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in a fresh clone of the
+release commit (7319cfd), which differs from 5c14d31 in documents, run
+records and the worst-path report script only, in 66 minutes. It rebuilt the
+same final DEF byte for byte, the project's checks passed with the same
+figures, the generated picture and tables came out equal to the committed
+ones, and the worst paths above came out the same. With the release bars the
+record check compared the run with ``runs/signoff.csv``:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ozona_trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean clone of the release commit also passed the test command of CI,
+``.ci/run`` with an empty HOME, in 21 minutes on a machine loaded with the
+release run and the DRC draws.

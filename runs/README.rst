@@ -91,6 +91,15 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 55,355 cells, 63.8%
+   * - release
+     - 7319cfd, clean clone
+     - as route-6, the same DEF; whole sign-off with the release bars: PASS
+     - +130 / +285 / +189 (sign-off +130.0)
+     - 0
+     - +10.2 (sign-off +9.9)
+     - 0
+     - 0
+     - 55,355 cells, 63.8%
 
 Records
 -------

@@ -23,9 +23,9 @@ frozen, antenna, rebuilt, levels, faults and record not applicable.
 `runs/signoff.csv` holds its figures. The release commit differs from
 5c14d31 in documents, run records and the worst-path report script only.
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the release commit
-is its own run, and its record goes into
-[runs/2026-12-20-signoff-route6.rst](runs/2026-12-20-signoff-route6.rst) when
-it ends.
+(7319cfd) rebuilt the same DEF and gave SIGNOFF PASS with the release bars,
+29 checks passed, the record check included
+([runs/2026-12-20-signoff-route6.rst](runs/2026-12-20-signoff-route6.rst)).
 
 RTL freeze was declared at 4096d14, and the outline is fixed from there. The
 RTL changed twice after freeze, each for a failing directed test: the deskew
@@ -44,10 +44,9 @@ Open, and not covered by the sign-off:
   clk_samp register launches on the same edge, which silicon does not. Every
   such crossing is built so that its value is stable at the shared edge, and
   only timing analysis checks those paths.
-- DRC: the sign-off command checks 48 of the die's 238 windows a run. Six
-  further draws passed and, with the whole run's, checked 179 of the 229
-  windows that 100 draws reach; the windows wholly over the record SRAMs'
-  abstracts are never drawn. The rest are unchecked
+- DRC: the sign-off command checks 48 of the die's 238 windows a run.
+  Thirteen further draws passed and, with the whole run's, checked 213
+  windows, all clean; 25 windows are unchecked
   ([runs/2026-12-20-drc-windows.rst](runs/2026-12-20-drc-windows.rst)).
 - Traffic with code errors in most clk_half cycles can fill the 64-entry
   event queue at delays above about 30 rows. This is an estimate from the
@@ -86,7 +85,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | testbench latency, skew, match_header |
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | whole sign-off size |
 | Router violations, overflow | 0 | 0, 0 | route log; global route log |
-| DRC, LVS | no class beyond a stock block's | pass, pass | whole sign-off and further DRC draws |
+| DRC, LVS | no class beyond a stock block's | pass (213 of 238 windows), pass | whole sign-off and 13 further DRC draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | whole sign-off |
 | Scan chains flushed | 16 | 16, longest 849 flops | `make scan-check` on the final netlist |
