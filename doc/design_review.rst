@@ -256,6 +256,6 @@ RTL after freeze.
    * - F6
      - The DRC deck checks 48 of the die's 238 windows in one run.
      - moderate
-     - Thirteen further draws, chosen to cover the most unchecked windows,
-       checked 213 of the 238 windows, all clean. The other 25 stay open.
+     - Twenty-one further draws, chosen to cover the most unchecked windows,
+       checked 224 of the 238 windows, all clean. The other 14 stay open.
      - ``signoff run --only drc --seed N``, ``runs/2026-12-20-drc-windows.rst``.

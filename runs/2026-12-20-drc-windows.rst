@@ -4,7 +4,7 @@ DRC over more of the die
 The sign-off's drc check runs the kit's deck on 48 of the die's 238 windows
 of about 10 um (a fifth of them), and ``--seed`` draws others. Each further
 draw here is ``signoff run signoff/ozona_trg.toml --only drc --seed N --out
-build/drc/sN -j 4`` on the route-5 layout, whose shapes are those of route-6
+build/drc/sN -j 4`` (``-j 8`` for seed 1) on the route-5 layout, whose shapes are those of route-6
 and of the release: the DEF is byte-identical, and the GDS differs only in the
 date fields of its structure headers. Every draw passed, with no marker
 beyond the rules that stock blocks break too.
@@ -34,40 +34,23 @@ none (route-6)  pass     48
 106             pass     207
 23              pass     210
 80              pass     213
+120             pass     216
+2               pass     217
+20              pass     218
+81              pass     220
+27              pass     221
+38              pass     222
+44              pass     223
+63              pass     224
 =============== ======== ===================================
 
-The 13 further draws took 13 to 23 minutes each with 4 threads on a loaded
-machine, about an hour of core time each. 213 windows, 90% of the die's 238,
-have now been checked once or more, all clean. 21 windows that the survey
-reached and about 4 that it never reached are unchecked. The greedy order
-needs about 20 more draws for the 21, because most of them come up in few
-seeds.
+The 21 further draws took 12 to 38 minutes each with 4 threads (8 for seed
+1) on a loaded machine, about an hour of core time each. 224 windows, 94% of the die's 238,
+have now been checked once or more, all clean. 10 windows that the survey
+reached and about 4 that it never reached are unchecked; the greedy order
+needs about 10 more draws for the 10, since each comes up in few seeds.
 
-Map of the windows, north at the top, placed by the centre of the shapes
-that each holds: ``#`` checked, ``o`` reached but not checked, ``.`` no
-window placed there.
-
-::
-
-    ########..#o..
-    ########..##..
-    ########..##..
-    ########..##..
-    ########..##..
-    ########..##..
-    ########..##..
-    ########..##..
-    ########..##..
-    o####o########
-    ##############
-    ##############
-    ##############
-    ##############
-    ##############
-    ##############
-    ##############
-
-A window over the record SRAMs holds little but the long straps and wires
-that cross it, so its centre falls where those shapes lie, and the empty
-columns over the SRAMs in the map are windows placed elsewhere, not windows
-missed. The count by content above is the one that holds.
+Windows are counted by content, not by position. A window over the record
+SRAMs holds little but the long straps and wires that cross it, so its
+position cannot be told reliably from its shapes, and the unchecked windows
+are therefore not listed by place.

@@ -45,8 +45,8 @@ Open, and not covered by the sign-off:
   such crossing is built so that its value is stable at the shared edge, and
   only timing analysis checks those paths.
 - DRC: the sign-off command checks 48 of the die's 238 windows a run.
-  Thirteen further draws passed and, with the whole run's, checked 213
-  windows, all clean; 25 windows are unchecked
+  Twenty-one further draws passed and, with the whole run's, checked 224
+  windows, all clean; 14 windows are unchecked
   ([runs/2026-12-20-drc-windows.rst](runs/2026-12-20-drc-windows.rst)).
 - Traffic with code errors in most clk_half cycles can fill the 64-entry
   event queue at delays above about 30 rows. This is an estimate from the
@@ -85,7 +85,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | testbench latency, skew, match_header |
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | whole sign-off size |
 | Router violations, overflow | 0 | 0, 0 | route log; global route log |
-| DRC, LVS | no class beyond a stock block's | pass (213 of 238 windows), pass | whole sign-off and 13 further DRC draws |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | whole sign-off and 21 further DRC draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | whole sign-off |
 | Scan chains flushed | 16 | 16, longest 849 flops | `make scan-check` on the final netlist |
