@@ -78,12 +78,15 @@ written. W1 bits act when written with 1 and read 0.
 ============ ================= ==== ========== ====================================
 Address      Name              Type Reset      Fields
 ============ ================= ==== ========== ====================================
-0x0000       ID                RO   0x4F5A0100 block identifier
+0x0000       ID                RO   0x4F5A0101 31:16 block (0x4F5A), 15:8
+                                               release, 7:0 revision
 0x0004       CTRL              RW   0x0000030B see below
 0x0008       DESKEW_SET        RW   0          22:16 d2, 14:8 d1, 6:0 d0
 0x000C       DESKEW_STATUS     RO   0          22:0 as DESKEW_SET (applied delays),
                                                24 locked, 25 out of range (sticky),
-                                               26 alignment error (sticky)
+                                               26 alignment error (sticky),
+                                               29:27 event queue overflow of
+                                               trio 2, 1, 0 (sticky)
 0x0010       ACQ_QUIET         RW   72         7:0 quiet window in clk_qtr cycles
 0x0014       TRIG_CTRL         RW   0          0 enable, 1 rearm, 2 sequence
 0x0018       TRIG_SETS         RW   0          11:0 set_a, 27:16 set_b
@@ -144,6 +147,9 @@ valid and overrun, and the counters). The counters saturate at their width. A
 SYNC_LOSS event in the two clk_qtr cycles between the read and the clear can be
 lost. The sticky bits of DESKEW_STATUS are cleared by ``rst_n`` only.
 
+ID reads 0x4F5A0100 in release 1.0. Release 1.1 adds the event queue
+overflow bits of DESKEW_STATUS and reads 0x4F5A0101.
+
 TRIG_INFO's delay field is the trio's applied delay when the trigger is
 raised. A write of TRIG_CTRL in the cycle in which a trigger clears
 ``enable`` (``rearm`` clear) wins over the clear.
@@ -189,4 +195,9 @@ Register write and a trigger in one cycle       the trigger uses the settings
 Release of a bank that is not held              ignored
 Record written and overflow counter read in     the drop is counted in the read
 one cycle                                       value or after it, never lost
+Event queue drop and DESKEW_STATUS read in one  the read or the next one shows
+cycle                                           the overflow bit, and every read
+                                                after that until ``rst_n``
+div_sync, deskew_restart, a lanes change or     the overflow bits keep their
+``hresetn`` after a queue drop                  value; only ``rst_n`` clears them
 =============================================== ================================

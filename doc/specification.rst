@@ -229,13 +229,33 @@ matched while the deskew is not locked.
 At 4.0 Gsym/s, 1,024 UI is 68 clk_qtr cycles, within the 100-cycle range.
 
 Each trio's sync, loss and code-error flags cross to the read side in a
-queue of 64 entries, one entry per clk_half cycle that has any flag, and an
-entry leaves when the read side passes its row. The shortest packets back to
-back (a short packet, no fill, one idle clk_samp cycle between bursts) put
-two entries in the queue every 3.6 rows, so the largest delay of 100 rows
-holds about 57. Traffic with code errors in many clk_half cycles can fill
-the queue at large delays. A full queue drops the new entry, and the packet
-that it belongs to is then lost or recorded wrongly.
+queue of 64 entries, one entry per clk_half cycle that has any flag. The
+entry of the first half of own cycle ``k`` enters the queue at the clk_half
+edge that starts clk_qtr cycle ``k + 5``, and that of the second half at the
+clk_half edge in the middle of cycle ``k + 5``. Both leave at the clk_qtr edge
+that ends cycle ``k + d_t + 6``, when the read side has passed their row.
+Here ``d_t`` is the delay that the read side applies, which is 100 in
+automatic mode until the deskew is locked. The read side takes at most two
+entries at a clk_qtr edge, oldest first, so when the delay falls (at lock, for
+example) the entries whose rows it has already passed leave two at each
+clk_qtr edge. After a ``div_sync``, every entry in the queue leaves at each
+clk_qtr edge that ends one of the first eight clk_qtr cycles of the new time
+base. The shortest packets back to back (a short packet, no fill, one idle
+clk_samp cycle between bursts) put two entries in the queue every 3.6 rows, so
+the largest delay of 100 rows holds about 57. Traffic with code errors in most
+clk_half cycles puts close to two entries in the queue every row and fills
+it at large delays.
+
+An entry that arrives while the queue holds 64 entries, counting those that
+leave at the same edge, is dropped, and the trio's queue overflow bit in
+``DESKEW_STATUS`` is set. The block then goes on as if the flags of that
+clk_half cycle had never been raised on that trio: a dropped code error does
+not count toward bit 119 of the packet's record, a dropped loss event does not
+cut the packet, and a dropped sync word is treated as a sync word that the
+trio never gave, as the lane merge below describes. Deskew acquisition takes
+its sync words beside the queue, so it still sees a dropped sync word. The
+overflow bit tells software that records written since the last ``rst_n`` may
+be wrong in this way.
 
 Lane merge and packet order
 ---------------------------
