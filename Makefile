@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
 include tb/bench.mk
+include eco/eco.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -31,17 +32,19 @@ cases-check:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# What CI runs on every landing
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv
+# What CI runs on every landing, release 1.1's patched copy included
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench
 
-# Full sign-off from a clean checkout: every layout stage to GDS and the views, the
-# project's own checks on the final design, then the sign-off command
+# Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
+# the views, the project's own checks on its final design and the sign-off command; then
+# release 1.1's ECO on that database, with its own checks, views and sign-off
 signoff: final gds views latency-table abstract-check abstract-check-bad picture pin-table crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-table
 	$(MAKE) four-state
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) worst-paths
+	$(MAKE) eco-signoff
 
 # Scan shift and four-state reset simulations
 SCAN_DIR := build/scan

@@ -257,9 +257,14 @@ def main():
     for reason in sorted({row["reason"] for row in bridge_exceptions}):
         lines.append(f"  reason: {reason or 'none in the constraints'}")
 
+    # The entries may stand in the configuration or in a file that it includes
     config = tomllib.loads(pathlib.Path(args.config).read_text())
+    included = config.get("include", [])
+    entries = list(config.get("crossing", []))
+    for path in [included] if isinstance(included, str) else included:
+        entries += tomllib.loads(pathlib.Path(path).read_text()).get("crossing", [])
     declared = {}
-    for entry in config.get("crossing", []):
+    for entry in entries:
         for name in entry.get("to", []):
             declared[name] = entry.get("scheme", "")
     captures = read_table(f"{args.slow}/bridge.tsv", ["launch", "capture", "endpoint", "slack", "startpoint",
