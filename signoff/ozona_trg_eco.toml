@@ -17,13 +17,16 @@ except = []
 reason = ""
 
 # Targets of the ECO, derived in doc/implementation.rst
+# 226 cells from the netlist patch and up to 24 buffers of repair; the 68 gates that it
+# leaves without a load; no release 1.0 cell moves; the 242 nets whose pins change, the 226
+# new nets and a tenth more for repair.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 250
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 68
 
 [[goal]]
 figure = "cells_moved"
@@ -31,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 515
