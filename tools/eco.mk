@@ -1,0 +1,4 @@
+# The equivalence checker's SAT solver, for the proofs of the ECO's netlist patch:
+# SOLVER CNF PROOF exits 20 when the formula has no solution and 10 when it has one.
+# Kept apart from tools.mk, whose content every layout stage of release 1.0 depends on.
+sat_solver = eqcheck sat
