@@ -259,3 +259,76 @@ RTL after freeze.
      - Twenty-one further draws, chosen to cover the most unchecked windows,
        checked 224 of the 238 windows, all clean. The other 14 stay open.
      - ``signoff run --only drc --seed N``, ``runs/2026-12-20-drc-windows.rst``.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds the sticky overflow bit of each trio's event queue and a new
+ID, as an ECO on release 1.0. The RTL patch was read against the
+specification, before the ECO run, by a reviewer with no part in it, who
+worked each hazard cycle by cycle on the RTL and in unit-level simulations.
+No serious or moderate fault was found. Rows E1 to E3 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - The patch removes release 1.0's assertion on a full queue. With
+       code-error entries in every clk_half cycle at 30 rows, release 1.0
+       stops on 15 assertion errors; the patched RTL makes the same 15 drops
+       and passes, showing them only in DESKEW_STATUS. Most cases never read
+       that register, so an unexpected drop would go unseen.
+     - minor
+     - The model predicts every drop, and every generated case ends with a
+       read of the three overflow bits.
+     - Every run of the patched bench (``make eco-bench``).
+   * - E2
+     - A drop at the clk_qtr edge that answers a DESKEW_STATUS read shows only
+       in the next read. The interface notes had no row for a drop and a
+       read in one cycle.
+     - minor
+     - A row in "Requests that can meet": the read or the next one shows the
+       bit, and every read after that until ``rst_n``.
+     - ``+test=review_cases``: six bursts read 22 to 32 edges before the
+       first drop; the bench checks that no read after one that shows a bit
+       reads it clear.
+   * - E3
+     - The patched RTL fails release 1.0's cases on the ID reads, and no
+       release 1.0 case sets an overflow bit, so the new registers would
+       toggle in no run.
+     - minor
+     - The bench patch expects the new ID, and ``queue_overflow``, ``skew``
+       and ``review_cases`` set each bit, one trio at a time too.
+     - ``make eco-bench`` and ``make eco-failing-case``.
+
+The hazards worked and found safe:
+
+- A drop in the clk_half cycle in which ``rst_n`` falls: the reset branch
+  wins, and the write pointer's early clear gives a false full only while
+  nothing is pushed.
+- The release order of the resets (clk_qtr, clk_half, clk_samp): nothing is
+  pushed before clk_samp leaves reset, and the bridge answers no access
+  before then.
+- A drop around ``div_sync``, with the dividers realigned and the queue
+  flushed for eight cycles: the bit is cleared by ``rst_n`` alone, and the
+  realigned divided cycles only stretch, so the status path never gets
+  shorter than one clk_half cycle.
+- The crossing from the queue's write side into the register read path: a
+  single-cycle clk_half to clk_qtr path of 1,882 ps, with no false path,
+  multicycle or clock group in the constraints or in the project's crossing
+  check.
+- A lanes change, ``deskew_restart``, ``acq_enable`` low or a change of
+  ``deskew_program``: the bit does not depend on the settings, and a trio
+  that leaves use stops pushing.
+- Bits, reset value, writes and ``hresetn``: bits 27 to 29 by trio, reset 0,
+  a write is ignored and answered OKAY, and ``hresetn`` does not reach the
+  bit.
+- The entry and leave edges of the specification against the RTL: 1,000
+  entries at delays of 28 to 31 rows, none off its edge, with 0, 0, 15 and
+  42 drops.

@@ -178,3 +178,74 @@ chains. Sixteen chains of about
 500 flops are stitched by location after the first global placement, and no
 chain mixes clock domains. ASAP7's scan flop has only an inverted output, so
 the chains invert, and the scan shift test allows for it.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the event queues' overflow bits and the new ID as an ECO on
+release 1.0's routed database. The RTL change is small: in each trio's queue
+one clk_half flop, set by a push into a full queue and cleared by the
+domain's reset, and in the register block bits 29:27 of DESKEW_STATUS and bit
+0 of ID in the read multiplexer that loads ``access_read_data``. The overflow
+flops are read straight into ``access_read_data``, a single-cycle clk_half
+to clk_qtr path with half a clk_qtr period, so no clk_qtr copy is needed.
+
+The release 1.0 RTL, scripts and database stay as they are, so that ``make``
+still rebuilds release 1.0 byte for byte. The ECO works on a patched copy of
+the project under ``build/eco/tree`` and runs these steps (``eco/eco.mk``):
+
+1. Synthesis of the patched RTL with the release's own script. Register names
+   match release 1.0's; gate and net names do not, and the flat synthesis
+   restructures logic well away from the change.
+2. ``eco/cones.py`` compares the two netlists endpoint by endpoint (register
+   inputs, SRAM inputs, outputs) and finds the endpoints whose function
+   changed. It copies the new netlist's fan-in cone of each into the routed
+   database, cut at every net that is proven equal in function to a net that
+   the database already has, and removes the gates that this leaves without a
+   load.
+3. The new cells get a place beside the cells that they connect to, and
+   detailed placement legalizes them with every release 1.0 cell held where it
+   stands. Fill is taken out first and put back last.
+4. Global routing runs incrementally. Only nets whose pins changed or moved
+   lose their wires, and detailed routing lays those again.
+5. The patched layout is extracted and timed by release 1.0's own report
+   stage. Setup, hold, slew and capacitance are repaired only if the change
+   left a miss, with hold at FF kept at 5 ps or more, by the same
+   incremental steps.
+6. Release 1.0's final stage adds fill and connects the supplies, and the
+   release's GDS, view and check targets run on the ECO'd files in the
+   patched copy.
+
+No step places, builds a clock tree for or routes the whole block again. The
+new flops hang on the clock net of a register of their own domain nearby, a
+leaf of the existing clk_half tree.
+
+The new flops stay out of the scan chains. Stitching them in would lengthen
+and reorder a chain, so that the tester's chain description and release
+1.0's patterns would no longer hold, for three status flops among 11,680. The
+scan shift check runs on the ECO'd netlist to show that every chain still
+shifts.
+
+The ECO's own targets stand as goals in ``signoff/ozona_trg_eco.toml`` and
+follow from the patch that synthesis and ``eco/cones.py`` give:
+
+========================= ============================================ ========
+Goal                      Derivation                                   Limit
+========================= ============================================ ========
+Cells added               223 gates and 3 flops of the patch, and up   250
+                          to 24 repair buffers
+Cells removed             the gates that the patch leaves without a    68
+                          load
+Cells moved               none of release 1.0's                        0
+Nets rerouted             1.5 times the 551 nets that the patch        826
+                          touches (226 new, 325 that gain or lose a
+                          pin)
+========================= ============================================ ========
+
+The first derivation of the rerouted nets counted only the 226 new nets and
+the 242 whose loads the patch reconnects, with a tenth more, and set 515. The
+first ECO run rerouted 715. It had left out the 83 nets that lose a load when
+the sweep removes a gate, and detailed routing also rewires about 160
+neighbours of the nets it lays again while it clears its own violations. The
+limit now counts every net that the patch touches and allows half as many
+again for the neighbours (``runs/2026-12-21-eco-release-1.1.rst``).

@@ -142,6 +142,28 @@ must respect:
 
 .. include:: scan.inc.rst
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+routed database. Each trio's deskew event queue now reports a dropped entry in
+a sticky bit of DESKEW_STATUS (bit 27 for trio 0, 28 for trio 1, 29 for trio
+2), cleared only by ``rst_n``, and ID reads 0x4F5A0101 instead of 0x4F5A0100.
+Software that finds a bit set should treat the records written since the last
+``rst_n`` as possibly wrong, as the specification's Deskew section describes:
+with code errors in most clk_half cycles, the queue drops entries from 39 rows
+of delay on (``runs/2026-12-21-queue-overflow.rst``).
+
+The ports, pin shapes, pin order, outline and the placement of every release
+1.0 cell are unchanged, so a top level built around release 1.0 takes release
+1.1 without a change of floorplan. The three new flops do not join the scan
+chains, so the chains and the table above are release 1.0's. The chains do
+not load their state, so a pattern generator must treat them as unknown, and
+with them bits 29:27 of the register read path when DESKEW_STATUS is
+addressed. ``make eco-views`` builds
+release 1.1's hand-off set into ``build/eco/tree/build/views``, with the same
+views as above.
+
 Power and IR drop
 -----------------
 
