@@ -162,7 +162,11 @@ not load their state, so a pattern generator must treat them as unknown, and
 with them bits 29:27 of the register read path when DESKEW_STATUS is
 addressed. ``make eco-views`` builds
 release 1.1's hand-off set into ``build/eco/tree/build/views``, with the same
-views as above.
+views as above. The pin and scan tables written from the ECO'd layout equal
+release 1.0's above. The clock insertion of release 1.1 differs only on the
+divided clocks, where the new flops sit on the longest clk_half leaf:
+
+.. include:: latency-1.1.inc.rst
 
 Power and IR drop
 -----------------
