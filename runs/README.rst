@@ -100,6 +100,27 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 55,355 cells, 63.8%
+   * - eco-1
+     - release 1.1 patch on release 1.0's database, a5cec88 to 199b1da
+     - ECO to GDS: 226 cells added, 68 removed, 0 moved, 715 nets rerouted;
+       whole sign-off FAIL on parasitics, power and IR drop (the new flops'
+       names)
+     - +130 / +285 / +190 (sign-off +130.4)
+     - 0
+     - +10.2 (sign-off +9.9)
+     - 0
+     - 0
+     - release 1.0's cells with 226 added and 68 removed, 63.8%
+   * - eco-2
+     - 063a264
+     - as eco-1 with the flops named as the database names registers; whole
+       sign-off of ``ozona_trg_eco``: PASS, 29 checks
+     - +130 / +285 / +190 (sign-off +130.4)
+     - 0
+     - +10.2 (sign-off +9.9)
+     - 0
+     - 0
+     - as eco-1, 63.8%
 
 Records
 -------
@@ -122,6 +143,11 @@ Records
 - :doc:`2026-12-20-signoff-route6`: the clean run of 5c14d31, its worst paths
   and the release run.
 - :doc:`2026-12-20-drc-windows`: further draws of the DRC windows.
+- :doc:`2026-12-21-queue-overflow`: the event queue's overflow on release
+  1.0, the failing case of release 1.1.
+- :doc:`2026-12-21-eco-release-1.1`: the ECO of release 1.1, its netlist
+  patch, layout and sign-off.
 
-``signoff.csv`` holds the main figures of route-6, written by ``make signoff
-SIGNOFF_FLAGS=--record``.
+``signoff.csv`` holds the main figures of route-6 (``ozona_trg``) and of
+eco-2 (``ozona_trg_eco``), each written by its whole sign-off with
+``--record``.

@@ -16,3 +16,20 @@ ozona_trg,setup_slack_ns,0.130035
 ozona_trg,synth_cells,55355
 ozona_trg,timed_endpoints,60197
 ozona_trg,wire_length_um,437628
+ozona_trg_eco,bench_cycles,46649
+ozona_trg_eco,bench_decoded_gsym_s,4.1534
+ozona_trg_eco,bench_lost_packets,0
+ozona_trg_eco,bench_stream_gap_cycles,0
+ozona_trg_eco,cell_area_um2,9255.43
+ozona_trg_eco,core_area_um2,20370
+ozona_trg_eco,die_area_um2,21629.7
+ozona_trg_eco,excepted_endpoints,190
+ozona_trg_eco,exceptions,9
+ozona_trg_eco,hold_slack_ns,0.009902
+ozona_trg_eco,max_delays_ns,3.76472
+ozona_trg_eco,period_ns,0.94118
+ozona_trg_eco,power_mw,49.1766
+ozona_trg_eco,setup_slack_ns,0.130394
+ozona_trg_eco,synth_cells,55282
+ozona_trg_eco,timed_endpoints,60203
+ozona_trg_eco,wire_length_um,444840

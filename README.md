@@ -8,29 +8,44 @@ programmed header or payload pattern. It writes one 128-bit record per packet
 into a ping-pong decode table of four SRAMs, read over a valid/ready stream or
 AHB. It is built flat in ASAP7 at 1.0625 GHz with clk_samp / 2 and / 4
 domains, 55,355 cells and seven SRAMs, on a die of 131.76 x 164.16 um.
+Release 1.1 adds a sticky overflow bit for each trio's deskew event queue, as
+an ECO on release 1.0's routed database.
 
-![Layout: standard cells coloured by unit, from the front ends in the west to the records in the east](doc/layout.png)
+![Layout of release 1.1: standard cells coloured by unit, from the front ends in the west to the records in the east](doc/layout-1.1.png)
 
 ## Status
 
-**SIGNOFF PASS**, release 1.0 (the commit of `main` whose message begins
+**Release 1.1: SIGNOFF PASS** (the commit of `main` whose
+message begins "Release 1.1"; see [doc/release-1.1.rst](doc/release-1.1.rst)).
+`make signoff` rebuilds release 1.0 from its RTL, then the ECO from release
+1.0's final database, and runs both sign-offs and both sets of the project's
+checks. The release 1.1 column of the table quotes eco-2, the whole
+sign-off of `signoff/ozona_trg_eco.toml` on the ECO'd layout of 063a264,
+with `--record`: SIGNOFF PASS in func and shift, 29 checks passed, with
+antenna, rebuilt, levels, faults and record not applicable.
+`runs/signoff.csv` holds its figures and release 1.0's.
+The ECO added 226 cells, removed 68 and moved none of release 1.0's, and
+rerouted 715 nets; ports, pins, outline, placement and clock tree are held
+to release 1.0's by the frozen table
+([runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst)).
+The failing case that called for it is
+[runs/2026-12-21-queue-overflow.rst](runs/2026-12-21-queue-overflow.rst).
+`signoff/pending` is empty.
+
+**Release 1.0: SIGNOFF PASS** (the commit of `main` whose message begins
 "Release 1.0"; see [doc/release-1.0.rst](doc/release-1.0.rst)). `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of 5c14d31 (route-6) rebuilt every
-stage to GDS and the hand-off views, passed the project's own scripts, and
-gave SIGNOFF PASS at `ozona_trg` in func and shift: 28 checks passed, with
-frozen, antenna, rebuilt, levels, faults and record not applicable.
-`signoff/pending` is empty. The table below quotes that run, and
-`runs/signoff.csv` holds its figures. The release commit differs from
-5c14d31 in documents, run records and the worst-path report script only.
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of the release commit
-(7319cfd) rebuilt the same DEF and gave SIGNOFF PASS with the release bars,
-29 checks passed, the record check included
+SIGNOFF_FLAGS=--record` on a clean clone of 5c14d31 (route-6) gave SIGNOFF
+PASS at `ozona_trg` in func and shift, 28 checks passed, and `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of the release commit (7319cfd)
+rebuilt the same DEF and passed with the release bars, 29 checks
 ([runs/2026-12-20-signoff-route6.rst](runs/2026-12-20-signoff-route6.rst)).
+The release 1.0 column of the table quotes route-6.
 
 RTL freeze was declared at 4096d14, and the outline is fixed from there. The
 RTL changed twice after freeze, each for a failing directed test: the deskew
 event queue went from 32 to 64 entries, and a header match now refers to the
-last header word that its choice waited for.
+last header word that its choice waited for. Release 1.1's change is a patch
+(`eco/rtl.patch`), so release 1.0's RTL stays as it was.
 
 Open, and not covered by the sign-off:
 
@@ -48,9 +63,27 @@ Open, and not covered by the sign-off:
   Twenty-one further draws passed and, with the whole run's, checked 224
   windows, all clean; 14 windows are unchecked
   ([runs/2026-12-20-drc-windows.rst](runs/2026-12-20-drc-windows.rst)).
-- Traffic with code errors in most clk_half cycles can fill the 64-entry
-  event queue at delays above about 30 rows. This is an estimate from the
-  entry rate; no test runs it.
+- Traffic with code errors in most clk_half cycles fills the 64-entry event
+  queue: the directed test drops entries from 39 rows of delay on, and a flag
+  in every clk_half cycle from 30 rows. Release 1.1 shows each drop in
+  DESKEW_STATUS; the records of the packets concerned can still be wrong, as
+  the specification says. The overflow phases run with the same delay on
+  every trio, in programmed mode; no overflow in automatic mode, and no drop
+  that changes a truncation, is simulated.
+- The ECO copies 223 gates for four changed endpoints, because it cuts the
+  new cones only where release 1.0 has a net of the same structure; cuts at
+  nets proven equal in function would make it smaller. The three new flops
+  stay out of the scan chains, so a pattern generator must treat them, and
+  bits 29:27 of the register read path, as unknown.
+- DRC of release 1.1: the whole sign-off checked 48 of the die's 238 windows,
+  all clean. Further draws on the ECO'd layout are recorded in
+  [runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst);
+  the windows that none of them drew stay unchecked for release 1.1.
+- `tb/unit` holds four unit testbenches that no make target runs
+  (`control_tb`, `deskew_tb`, `front_end_tb`, `trigger_tb`). `control_tb`
+  fails on release 1.0: 34 checks address matchers 6 and 7, which a build
+  with MATCHERS = 6 does not have, and 5 check divider phases against a rule
+  that the specification changed for a div_sync during reset.
 - The SRAM timing views are typical only, so every path through an SRAM is an
   estimate with a 10% derate.
 - Hold at FF has about 10 ps of margin, and clk_samp 9.3 ps under its
@@ -64,33 +97,35 @@ Open, and not covered by the sign-off:
 
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Measured | Source (route-6) |
-|---|---|---|---|
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | `make clock-tree` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | `make clock-tree` |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | `make clock-tree` |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | `make crossings` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | whole sign-off goals |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% now | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s | 4.1534 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | testbench latency, skew, match_header |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | whole sign-off size |
-| Router violations, overflow | 0 | 0, 0 | route log; global route log |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | whole sign-off and 21 further DRC draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | whole sign-off |
-| Scan chains flushed | 16 | 16, longest 849 flops | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Source |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | `make clock-tree`, `make eco-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | `make crossings`, `make eco-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s | 4.1534 Gsym/s | 4.1534 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (48 windows of the run, and further draws), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | whole sign-off |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -103,7 +138,8 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
 | `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and of its ECO (release 1.1), the locked limits and the pending list |
+| `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -126,8 +162,11 @@ testbenches and the mutants that only they show, the four-state reset
 simulation, the flow through global placement with its checks, the floorplan
 check, the early sign-off run on the placed design, and the equivalence proof
 of that netlist against the RTL. It also shows the four-state run, the
-floorplan, crossing and clock checks failing on their bad inputs. It took
-15 minutes in a clean clone with an empty HOME.
+floorplan, crossing and clock checks failing on their bad inputs. For
+release 1.1 it checks the patched cases, runs `signoff run --only
+lock,design,bench` on the patched copy, and shows release 1.0's RTL failing
+the overflow case. The last CI rehearsal in a clean clone with an empty HOME
+is recorded in [runs/README.rst](runs/README.rst).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, checks the timing abstract against the flat block, runs the
@@ -135,8 +174,18 @@ project's own checks on the final layout (crossings, clock insertion and
 spread at SS and FF, SLVT share, utilisation, the scan shift simulation on
 the final netlist, the four-state reset), writes the layout picture and the
 generated tables of the integration notes, runs the whole sign-off, and
-reports the worst paths. `SIGNOFF_FLAGS=--record` or `--release` is passed to
-the sign-off command. It took about an hour on 15 cores.
+reports the worst paths; then it does the same for release 1.1's ECO.
+`SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-off runs.
+The release runs are recorded in [runs/README.rst](runs/README.rst) with
+their times.
+
+The ECO of release 1.1 runs inside `make signoff` after release 1.0's
+sign-off, whose extraction it starts from. Its steps are also targets:
+`make eco-tree` (the patched copy in `build/eco/tree`), `eco-synth`,
+`eco-layout` (netlist patch, placement, incremental routing, repair),
+`eco-final`, `eco-checks`, `eco-views` and `eco-signoff`; `make
+eco-failing-case` runs the overflow case on release 1.0's RTL. The tools are
+those of release 1.0.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
