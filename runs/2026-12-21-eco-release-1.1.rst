@@ -123,3 +123,42 @@ added, 68 removed, 0 moved and 715 nets rerouted.
 
 Hold at FF kept its 9.9 ps, above the 5 ps that the repair stage would have
 restored. The drc check drew its 48 windows; the further draws follow.
+
+One path lost slack that no check reports. The patch cuts the new cones at
+release 1.0's nets by structure, and the synthesized netlist's reset of the
+read multiplexer is the clk_qtr reset synchronizer's own output. Two new
+gates (``eco_27``, ``eco_193``) therefore hang on ``_011455_``, the output of
+``u_rst_qtr.stage2``, a DFFASRHQNx1 that drove one buffer before. Its load
+went from 1.3 to 6.6 fF and its slew from 38 to 117 ps, and its path to
+``u_timebase.since_restart[1]`` went from +284.9 to +222.0 ps at SS. That is
+now the worst clk_qtr to clk_samp path (release 1.0: +271.5 ps, to
+``scan_out[14]``). It is not the block's worst path and
+breaks no limit, so the repair stage left it. A patch that connects new
+loads of a buffered net after the buffer nearest to them would avoid this,
+and ``eco/patch.tcl`` does not do it yet.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of the release
+1.1 commit (2364f3a) with ``build/`` empty, in 83 minutes. It rebuilt
+release 1.0 to the same final DEF as a fresh build of the release 1.0
+commit (7319cfd), byte for byte (sha256 6e425999...), passed release 1.0's
+checks and sign-off, then ran the ECO from that database and gave the same
+cell, net and slack figures as eco-2. The generated picture and tables came
+out equal to the committed ones. With the release bars both runs compared
+their figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS ozona_trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 631 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ozona_trg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goal items in its ``report.json`` read 226 cells added (at most 250), 68
+removed (at most 68), 0 moved (at most 0) and 715 nets rerouted (at most
+826).
+
+A clean clone of the same commit passed the test command of CI (``.ci/run``
+with an empty HOME) in 15.6 minutes, on a machine that was running the
+release run's layout stages at the same time.

@@ -121,6 +121,36 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - as eco-1, 63.8%
+   * - release-1.1
+     - 2364f3a, clean clone
+     - release 1.0 rebuilt (the DEF of 7319cfd), then the ECO as eco-2; both
+       whole sign-offs with the release bars: PASS
+     - +130 / +285 / +190 (sign-off +130.4)
+     - 0
+     - +10.2 (sign-off +9.9)
+     - 0
+     - 0
+     - as eco-2, 63.8%
+
+Release runs and CI rehearsals
+------------------------------
+
+Each release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of the release commit with ``build/`` empty, and each rehearsal is ``.ci/run``
+in a fresh clone with an empty HOME.
+
+============ ======== ======================================== ==========
+Commit       Run      Result                                   Time
+============ ======== ======================================== ==========
+7319cfd      release  SIGNOFF PASS ``ozona_trg``, 29 checks    66 min
+7319cfd      CI       passed                                   21 min
+2364f3a      release  SIGNOFF PASS ``ozona_trg``, 29 checks,   83 min
+                      and ``ozona_trg_eco``, 30 checks
+2364f3a      CI       passed                                   15.6 min
+============ ======== ======================================== ==========
+
+The machine was loaded with other runs during each of them, so the times are
+upper figures.
 
 Records
 -------

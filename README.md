@@ -23,7 +23,11 @@ checks. The release 1.1 column of the table quotes eco-2, the whole
 sign-off of `signoff/ozona_trg_eco.toml` on the ECO'd layout of 063a264,
 with `--record`: SIGNOFF PASS in func and shift, 29 checks passed, with
 antenna, rebuilt, levels, faults and record not applicable.
-`runs/signoff.csv` holds its figures and release 1.0's.
+`runs/signoff.csv` holds its figures and release 1.0's. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of the release commit (2364f3a)
+rebuilt release 1.0's final DEF byte for byte, then the ECO, and gave SIGNOFF
+PASS for both with the release bars (`ozona_trg` 29 checks, `ozona_trg_eco`
+30) and eco-2's figures, in 83 minutes ([runs/README.rst](runs/README.rst)).
 The ECO added 226 cells, removed 68 and moved none of release 1.0's, and
 rerouted 715 nets; ports, pins, outline, placement and clock tree are held
 to release 1.0's by the frozen table
@@ -75,6 +79,12 @@ Open, and not covered by the sign-off:
   nets proven equal in function would make it smaller. The three new flops
   stay out of the scan chains, so a pattern generator must treat them, and
   bits 29:27 of the register read path, as unknown.
+- The netlist patch hangs two new gates on the output of the clk_qtr reset
+  synchronizer's last flop instead of after its buffer, so its path to the
+  time base went from +284.9 to +222.0 ps at SS, now the worst from clk_qtr
+  to clk_samp. No limit is near,
+  but the patch script does not yet connect new loads after the nearest
+  buffer of a buffered net.
 - DRC of release 1.1: the whole sign-off checked 48 of the die's 238 windows,
   all clean. Further draws on the ECO'd layout are recorded in
   [runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst);
