@@ -2,3 +2,10 @@
 # SOLVER CNF PROOF exits 20 when the formula has no solution and 10 when it has one.
 # Kept apart from tools.mk, whose content every layout stage of release 1.0 depends on.
 sat_solver = eqcheck sat
+
+# Lines of the simulator's log that eco/unit_benches.py reads: an error begins with
+# SIM_ERROR_PREFIX, a failed assertion's error holds SIM_ASSERTION_FAILED, and the next
+# line names the assertion after SIM_SCOPE_LABEL.
+SIM_ERROR_PREFIX := ERROR:
+SIM_ASSERTION_FAILED := concurrent assertion failed
+SIM_SCOPE_LABEL := Scope:
