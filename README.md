@@ -89,11 +89,15 @@ Open, and not covered by the sign-off:
   all clean. Further draws on the ECO'd layout are recorded in
   [runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst);
   the windows that none of them drew stay unchecked for release 1.1.
-- `tb/unit` holds four unit testbenches that no make target runs
-  (`control_tb`, `deskew_tb`, `front_end_tb`, `trigger_tb`). `control_tb`
-  fails on release 1.0: 34 checks address matchers 6 and 7, which a build
-  with MATCHERS = 6 does not have, and 5 check divider phases against a rule
-  that the specification changed for a div_sync during reset.
+- `control_tb` fails 39 checks on release 1.0's RTL and on the patched copy
+  alike: 34 address matchers 6 and 7, which a build with MATCHERS = 6 does
+  not have, and 5 check divider phases against a rule that the specification
+  changed for a div_sync during reset. `make eco-unit-benches` (patched copy)
+  and `make eco-unit-benches-release` (release 1.0) run all seven unit
+  testbenches, 22 runs with every deskew and trigger test, and require
+  exactly these failures, listed in `eco/unit_misses.txt`. The other six
+  benches pass, and the trigger bench's three order tests fire their RTL
+  assertions. No unit testbench checks the overflow bits.
 - The SRAM timing views are typical only, so every path through an SRAM is an
   estimate with a 10% derate.
 - Hold at FF has about 10 ps of margin, and clk_samp 9.3 ps under its
@@ -174,7 +178,8 @@ check, the early sign-off run on the placed design, and the equivalence proof
 of that netlist against the RTL. It also shows the four-state run, the
 floorplan, crossing and clock checks failing on their bad inputs. For
 release 1.1 it checks the patched cases, runs `signoff run --only
-lock,design,bench` on the patched copy, and shows release 1.0's RTL failing
+lock,design,bench` on the patched copy, runs every unit testbench on both
+RTL copies (failing on a mutant copy too), and shows release 1.0's RTL failing
 the overflow case. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
 
