@@ -6,7 +6,10 @@ queues, made as an ECO on release 1.0's routed database. It is the commit of
 ``main`` whose message begins "Release 1.1". ``make signoff`` rebuilds
 release 1.0 from the RTL, then the ECO from release 1.0's final database, and
 runs both sign-offs; the README's table gives the figures of both with the
-run that made them.
+run that made them. On a fresh clone of the release commit, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt release 1.0's final DEF byte for byte and
+gave SIGNOFF PASS for both configurations with the release bars
+(``runs/README.rst``).
 
 What changed
 ------------

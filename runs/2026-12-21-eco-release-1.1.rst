@@ -100,18 +100,18 @@ the second run (eco-2), on the otherwise identical layout, gave::
 
     SIGNOFF PASS ozona_trg_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-========================= ==================== ====================
+========================= ===================== ====================
 Figure                    Release 1.0 (route-6) Release 1.1 (eco-2)
-========================= ==================== ====================
-Setup at SS, func         +130.0 ps            +130.4 ps
-Hold at FF, func / shift  +9.9 / +9.9 ps       +9.9 / +9.9 ps
-Clock slew at TT          33.6 ps              44.3 ps
-IR drop, worst rail       1.88%                1.88%
-Power at TT, workload     49.2 mW              49.2 mW
-Coverage, lines/branches  98.1% / 96.4%        98.1% / 96.4%
-Mutants, all / control    93.3% / 95%          93.3% / 95%
-Wire length               437,628 um           444,840 um
-========================= ==================== ====================
+========================= ===================== ====================
+Setup at SS, func         +130.0 ps             +130.4 ps
+Hold at FF, func / shift  +9.9 / +9.9 ps        +9.9 / +9.9 ps
+Clock slew at TT          33.6 ps               44.3 ps
+IR drop, worst rail       1.88%                 1.88%
+Power at TT, workload     49.2 mW               49.2 mW
+Coverage, lines/branches  98.1% / 96.4%         98.1% / 96.4%
+Mutants, all / control    93.3% / 95%           93.3% / 95%
+Wire length               437,628 um            444,840 um
+========================= ===================== ====================
 
 The worst clock slew is now at a new overflow flop, whose clk_half leaf
 gained a load at its far end; it stays under the limit of 60 ps. equiv proved
@@ -162,3 +162,61 @@ removed (at most 68), 0 moved (at most 0) and 715 nets rerouted (at most
 A clean clone of the same commit passed the test command of CI (``.ci/run``
 with an empty HOME) in 15.6 minutes, on a machine that was running the
 release run's layout stages at the same time.
+
+Further DRC draws
+-----------------
+
+Each further draw is ``signoff run signoff/ozona_trg_eco.toml --only drc
+--seed N --out DIR -j 4`` (``-j 8`` for seed 315) on the ECO'd layout of the
+release run. Windows are counted by their content, as for release 1.0
+(``runs/2026-12-20-drc-windows.rst``). A seed draws the same places on both
+layouts: release 1.0's 21 seeds, run first and in the same order, reached 224
+windows here too. To find seeds for the rest, the first three minutes of 117
+more draws (seeds 200 to 316) were run until each had written its window
+files. They reached 8 windows that the 21 seeds had not, and the seven seeds
+that cover those were drawn in full.
+
+Every draw passed, with 22,000 to 25,500 markers a draw in 12 to 16 of the
+rules that stock blocks break too, which are not judged.
+
+=============== ======== ===================================
+Seed            Result   Windows checked, with those above
+=============== ======== ===================================
+none (release)  pass     48
+1               pass     81
+3               pass     111
+4               pass     138
+7               pass     155
+28              pass     168
+64              pass     178
+21              pass     185
+31              pass     191
+60              pass     197
+111             pass     203
+106             pass     207
+23              pass     210
+80              pass     213
+120             pass     216
+2               pass     217
+20              pass     218
+81              pass     220
+27              pass     221
+38              pass     222
+44              pass     223
+63              pass     224
+238             pass     225
+221             pass     226
+229             pass     227
+271             pass     228
+275             pass     229
+300             pass     230
+315             pass     232
+=============== ======== ===================================
+
+The 28 further draws took 14 to 24 minutes each with 4 threads, and seed 315
+took 9 minutes with 8. 232 of the die's 238 windows have been checked on the
+ECO'd layout, all clean. The other 6 came up in none of the 138 seeds that
+were drawn in full or in part, nor in the whole run's draw, so they stay
+unchecked for release 1.1. Since they were never drawn they cannot be
+described. Two windows with the same content count once, so the number left
+unchecked is at most 6.

@@ -82,13 +82,12 @@ Open, and not covered by the sign-off:
 - The netlist patch hangs two new gates on the output of the clk_qtr reset
   synchronizer's last flop instead of after its buffer, so its path to the
   time base went from +284.9 to +222.0 ps at SS, now the worst from clk_qtr
-  to clk_samp. No limit is near,
-  but the patch script does not yet connect new loads after the nearest
-  buffer of a buffered net.
-- DRC of release 1.1: the whole sign-off checked 48 of the die's 238 windows,
-  all clean. Further draws on the ECO'd layout are recorded in
-  [runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst);
-  the windows that none of them drew stay unchecked for release 1.1.
+  to clk_samp. No limit is near, but the patch script does not yet connect
+  new loads after the nearest buffer of a buffered net.
+- DRC of release 1.1: the release run's draw and 28 further draws on the
+  ECO'd layout checked 232 of the die's 238 windows, all clean. The
+  other 6 came up in no seed that was tried and stay unchecked
+  ([runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst)).
 - `control_tb` fails 39 checks on release 1.0's RTL and on the patched copy
   alike: 34 address matchers 6 and 7, which a build with MATCHERS = 6 does
   not have, and 5 check divider phases against a rule that the specification
@@ -96,8 +95,8 @@ Open, and not covered by the sign-off:
   and `make eco-unit-benches-release` (release 1.0) run all seven unit
   testbenches, 22 runs with every deskew and trigger test, and require
   exactly these failures, listed in `eco/unit_misses.txt`. The other six
-  benches pass, and the trigger bench's three order tests fire their RTL
-  assertions. No unit testbench checks the overflow bits.
+  benches pass, and the trigger bench's three tests of bad input fire their
+  RTL assertions. No unit testbench checks the overflow bits.
 - The SRAM timing views are typical only, so every path through an SRAM is an
   estimate with a 10% derate.
 - Hold at FF has about 10 ps of margin, and clk_samp 9.3 ps under its
@@ -134,7 +133,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | whole sign-off size, frozen |
 | ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | whole sign-off goals |
 | Router violations, overflow | 0 | 0, 0 | 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (48 windows of the run, and further draws), pass | whole sign-off and `--seed` draws |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | whole sign-off and `--seed` draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | whole sign-off |
 | Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | `make scan-check` on the final netlist |
