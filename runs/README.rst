@@ -147,6 +147,7 @@ Commit       Run      Result                                   Time
 2364f3a      release  SIGNOFF PASS ``ozona_trg``, 29 checks,   83 min
                       and ``ozona_trg_eco``, 30 checks
 2364f3a      CI       passed                                   15.6 min
+e93de29      CI       passed, the unit-testbench runs included  11.7 min
 ============ ======== ======================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are
