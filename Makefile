@@ -15,6 +15,7 @@ include flow/views.mk
 include checks/checks.mk
 include tb/bench.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -52,6 +53,8 @@ SCAN_NETLIST ?= build/flow/final.v
 SIM_TIMEOUT := 1800
 SCAN_BAD_CHAIN := 5
 SCAN_BAD_FLOP := 100
+# Clock period of the four-state run, where it is not the bench's own
+FOUR_STATE_PERIOD ?=
 # Failing input of the four-state run: the clock divider from before it was loaded
 # during reset, whose clk_qtr stays unknown
 FOUR_STATE_BAD_CLOCKS := f5becbc^:rtl/ozona_clocks.sv
@@ -103,7 +106,7 @@ four-state:
 	mkdir -p $(SCAN_DIR)/reset
 	$(PYTHON) checks/four_state_reset.py prepare --out $(SCAN_DIR)/reset
 	timeout $(SIM_TIMEOUT) $(call simulate_cells,$(SCAN_DIR)/reset/files.f,ozona_tb,1) +test=reset_acq \
-		> $(SCAN_DIR)/reset/sim.log 2>&1 || { tail -30 $(SCAN_DIR)/reset/sim.log; exit 1; }
+		$(if $(FOUR_STATE_PERIOD),+period_ns=$(FOUR_STATE_PERIOD)) > $(SCAN_DIR)/reset/sim.log 2>&1 || { tail -30 $(SCAN_DIR)/reset/sim.log; exit 1; }
 	$(PYTHON) checks/four_state_reset.py judge --log $(SCAN_DIR)/reset/sim.log
 
 four-state-bad:

@@ -1,14 +1,5 @@
-# Modes, SRAMs, scan, crossings and structure of the block, shared by release 1.0
-# and its ECO
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# SRAMs, scan, crossings and structure of the block, shared by release 1.0, its ECO and
+# the 1.25 GHz grade
 
 # SRAMs: the kit's views, the project's own simulation models
 [[macro]]

@@ -2,6 +2,15 @@
 include = ["signoff/ozona_trg.limits.toml", "signoff/ozona_trg.common.toml"]
 design = "design.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/synth/ozona_trg.v"
 def = "build/flow/final.def"

@@ -4,6 +4,15 @@
 include = ["signoff/ozona_trg.limits.toml", "signoff/ozona_trg.common.toml"]
 design = "designs/ozona_trg_eco.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/eco/tree/build/flow/synth/ozona_trg.v"
 def = "build/eco/tree/build/flow/final.def"
