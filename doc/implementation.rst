@@ -249,3 +249,149 @@ the sweep removes a gate, and detailed routing also rewires about 160
 neighbours of the nets it lays again while it clears its own violations. The
 limit now counts every net that the patch touches and allows half as many
 again for the neighbours (``runs/2026-12-21-eco-release-1.1.rst``).
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 is release 1.1's function at a faster clock: clk_samp at
+1.25 GHz, 20 GS/s on every wire pair, for the same place in the chip. The RTL
+is release 1.1's (``rtl/`` with ``eco/rtl.patch``), cycle for cycle, and is
+synthesized and laid out anew inside release 1.0's die, with release 1.0's
+pins in their places and order. Release 1.0 and its ECO stay as they are.
+
+=========================== ================= ===================
+Clock                       Release 1.0, 1.1  Release 1.2
+=========================== ================= ===================
+clk_samp, pin               941.18 ps         800 ps
+clk_half, divided           1,882.35 ps       1,600 ps
+clk_qtr, divided            3,764.71 ps       3,200 ps
+hclk, asynchronous          5 ns              5 ns
+Scan shift, clk_samp pin    10 ns             10 ns
+=========================== ================= ===================
+
+Every rate in clock cycles stays as it was, because the sampling rate and the
+clock scale together. A UI is still 4.25 samples, a trio still gives 3.76
+symbols per clk_samp cycle, and 1,024 UI of skew is still 68 clk_qtr cycles.
+The grade decodes 20 / 4.25 = 4.70 Gsym/s on each trio, and the trigger
+latency of 13 clk_qtr cycles becomes 41.6 ns. The event queue depth, the
+deskew rows and the latency budget need no change.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The locked setup uncertainties (28.24, 56.48, 112.95 and 150 ps) are above 3%
+of the grade's periods (24, 48 and 96 ps), so they stand. Port delays are the
+neighbours' wire and logic delays, so they stay in picoseconds and take a
+larger share of each period. Below, the time left inside the block is the
+period less the uncertainty of the capturing clock and the budget outside.
+Each figure is before the 5% derate, and an SRAM's own delays carry 10%.
+
+========================================== =============================== ===========
+Path                                       Derivation                      Left (ps)
+========================================== =============================== ===========
+samp_data, samp_valid to input register    800 - 420 - 28.24               351.8
+div_sync to divider and phase counter      800 - 400 - 28.24               371.8
+Phase tracker loop, one clk_samp cycle     800 - 28.24                     771.8
+clk_samp to clk_samp                       800 - 28.24                     771.8
+clk_samp to clk_half, clk_half to clk_samp 800 - 56.48, 800 - 28.24        743.5
+clk_samp to clk_qtr                        800 - 112.95                    687.1
+clk_half to clk_half, clk_half to clk_qtr  1,600 - 56.48, 1,600 - 112.95   1,487.1
+clk_qtr to clk_qtr                         3,200 - 112.95                  3,087.1
+Deskew SRAM write (clk_half)               1,600 - 56.48 - 55 setup        1,488.5
+Deskew and record SRAM read (clk_qtr)      3,200 - 112.95 - 240 clock-Q    2,847.1
+East outputs, clock to pin                 3,200 - 1,900 - 112.95          1,187.1
+rec_ready to its register                  3,200 - 1,700 - 112.95          1,387.1
+hclk to clk_qtr and back, max delay        one clk_qtr period              3,200
+Scan ports in func, 40% outside            800 - 320 - 28.24               451.8
+========================================== =============================== ===========
+
+The grade takes 141 ps from every clk_samp path, 282 ps from clk_half paths
+and 565 ps from clk_qtr paths. Release 1.1's setup report at SS shows where
+that bites as laid out for 941 ps: about 17 clk_samp endpoints (the sample bus
+input registers and the div_sync restart decode in the time base, +130 ps)
+and about 100 clk_qtr endpoints (payload CRC, header parser, registers, lane
+merge) have less slack than the period loses, and the phase tracker's loop
+keeps about 60 ps. The first synthesis against 800 ps, before any layout
+repair, missed by 150 ps at worst (the trigger release's timestamp compare,
+a 24-bit carry chain on clk_qtr) with 5.1 ns of negative slack in all.
+
+Clock insertion and spread keep their caps in picoseconds: 350 ps on
+clk_samp and 420 ps on the divided clocks at every sink, and 80 ps at every
+crossing pair. These do not scale with the period, but a spread of 80 ps is
+now 10% of a clk_samp cycle against 8.5%, and every picosecond of it comes
+off the crossing budgets above. Release 1.0's tree gave 340.7 ps on
+clk_samp, 365.6 ps on clk_qtr and 51.4 ps of spread, so the grade's tree has
+no more room than release 1.0's had.
+
+Closure levers
+~~~~~~~~~~~~~~
+
+We close the grade by implementation alone, in this order:
+
+1. Synthesis against the grade's constraints, so that structure and sizes
+   are chosen for 800 ps.
+2. Threshold voltage: LVT is free, and SLVT is allowed up to 28% of the cells.
+   The repair steps may swap any cell to either.
+3. Sizing and buffering by the repair steps behind the clock tree, at global
+   route and on the routed database, with the scripted repair stage taking
+   the last misses.
+4. Placement: the sample bus input registers sit at the west pins and the
+   divider, its restart decode and the phase counter at the north clock pins,
+   where the release's floorplan already puts them.
+5. The clock tree: the delay buffers at the clk_samp root that balance it to
+   the divided clocks are held below the 350 ps cap, and the divided trees
+   are kept short enough that spread stays under 80 ps at every crossing.
+
+A class of misses that three different, well-founded attempts cannot close
+without an RTL change stays listed in ``signoff/pending`` with its best figure
+and cause, and its run record names the RTL change that would close it.
+
+Modes and mode changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Scan shift runs at 100 MHz through the clk_samp pin in either grade, with the
+dividers and hclk bypassed, so the grade shares the release's shift
+constraints (``constraints/shift.sdc``) and only the functional ones change
+(``constraints/1250/func.sdc``). The bypass muxes and their select are the
+release's, and the shift paths keep the release's hold repair. A div_sync
+while the clocks run still stretches a divided cycle and never shortens one,
+so no path between the synchronous clocks gets less than its single cycle of
+800 ps at a restart. hclk keeps its own 200 MHz, and only the bound on its
+bridge paths shrinks, to one clk_qtr period of 3.2 ns.
+
+Floorplan, power and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, pins and pin order are release 1.0's, held by the ``[frozen]``
+table of ``signoff/ozona_trg_1250.toml`` against release 1.0's final layout.
+The macros, power grid and scan plan are the release's scripts run on the
+grade's netlist. Its synthesized cells and macros take 11,418.9 um2, 56.1% of
+the frozen core, against the 52% at which the outline was set. Every flop but
+the divider and the reset synchronizers is a scan flop, release 1.1's three
+overflow flops included, in 16 chains.
+
+Power rises with the clock. Release 1.0's workload drew 49.2 mW at TT, 34.2
+mW of it in the SRAMs, with 1.88% of static drop. At 1.18 times the clock the
+logic's dynamic power rises about as much, so we expect about 55 mW and a
+drop near 2.1%, inside the 3% limit.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ozona_trg_1250.toml`` includes the locked limits and the shared
+structure unchanged, and adds these goals:
+
+================================ ================================= ==========
+Goal                             Derivation                        Bound
+================================ ================================= ==========
+period_ns                        clk_samp at 1.25 GHz              <= 0.8
+bench_decoded_gsym_s             20 GS/s over 4.25 samples per UI  >= 4.70
+bench_lost_packets               every symbol decoded              0
+bench_stream_gap_cycles          one record per clk_qtr cycle      0
+                                 while rec_ready is high
+================================ ================================= ==========
+
+The trigger latency of exactly 13 clk_qtr cycles is checked by the
+testbench's latency, skew and header runs, which pass only at that figure.
+The sign-off must pass in func and shift, with setup at SS and 5% OCV and
+hold at SS and FF, inside the frozen outline and the clock caps.
