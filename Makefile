@@ -33,12 +33,13 @@ cases-check:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# What CI runs on every landing, release 1.1's patched copy included
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case
+# What CI runs on every landing, release 1.1's patched copy and the 1.25 GHz grade included
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench grade-ci-place grade-early grade-equiv
 
 # Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
 # the views, the project's own checks on its final design and the sign-off command; then
-# release 1.1's ECO on that database, with its own checks, views and sign-off
+# release 1.1's ECO on that database, with its own checks, views and sign-off; then the
+# 1.25 GHz grade of release 1.2, laid out anew, with its own checks, views and sign-off
 signoff: final gds views latency-table abstract-check abstract-check-bad picture pin-table crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-table
@@ -46,6 +47,7 @@ signoff: final gds views latency-table abstract-check abstract-check-bad picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) worst-paths
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 
 # Scan shift and four-state reset simulations
 SCAN_DIR := build/scan

@@ -332,3 +332,112 @@ The hazards worked and found safe:
 - The entry and leave edges of the specification against the RTL: 1,000
   entries at delays of 28 to 31 rows, none off its edge, with 0, 0, 15 and
   42 drops.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan of release 1.2 (the implementation plan's section on the grade) was
+reviewed against the requirements and the grade's clocks and targets alone,
+by a reviewer who had not read the RTL or the rest of the plan. Rows G1, G3
+and G5 assumed a plain counter divider and do not arise in this design, but
+each showed that the plan left the divider's behaviour unstated, so the plan
+now states it. The other rows changed the plan's budgets and wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - G1
+     - A div_sync while the clocks run, landing in the wrong counter state,
+       restarts the divider and gives clk_qtr a 2,400 ps cycle, so a
+       clk_half to clk_qtr path keeps 687.1 ps instead of 1,487.1 ps.
+     - serious (as reported)
+     - Does not arise: while running, the divider holds at 3 (both clocks
+       low) until it agrees with the replica phase counter, so a cycle is
+       stretched and never shortened. Only a div_sync during reset loads the
+       divider at once. The plan now says so.
+     - ``+test=div_sync`` and ``+test=reset_acq`` at 0.8 ns, and the clocks
+       unit testbench.
+   * - G2
+     - The input rows leave out the capturing clock's latency. If div_sync
+       went to the divider flops, clocked ahead of the tree, it would keep
+       about 312 ps less than the table gives.
+     - serious (as reported)
+     - The budgets count from the mean arrival at the port registers, as the
+       specification states. div_sync's port registers are ``sync_seen`` and
+       the replica counter on the clk_samp tree, and no port feeds the
+       divider flops. The plan now names the port registers.
+     - Sign-off setup at SS and the clocks check's port registers near their
+       mean arrival.
+   * - G3
+     - With a binary counter clk_qtr rises where clk_half falls, which
+       leaves 687.1 ps on clk_half to clk_qtr paths.
+     - moderate (as reported)
+     - Does not arise: clk_half is the inverted low bit and clk_qtr the
+       inverted high bit, so both rise together, as the constraints' edges
+       state. The plan now says so.
+     - The clocks unit testbench's edge relation, and the crossing report's
+       1.6 ns requirement on clk_half to clk_qtr paths.
+   * - G4
+     - The table has no rows for clk_qtr to clk_samp and clk_qtr to
+       clk_half, and leaves out spread and clock derate: with release 1.0's
+       tree, clk_qtr to clk_samp keeps 685.1 ps, not 771.8 ps.
+     - moderate
+     - Both rows added, and the plan states that the spread (at most 80 ps)
+       and about 35 ps of clock derate come off every crossing row.
+     - Sign-off setup at SS, and the spread at every crossing pair from
+       ``make grade-checks``.
+   * - G5
+     - Leaving scan shift, the divider can be in any phase, and a bypass
+       select that changes while clk_samp runs can give a short divided
+       pulse.
+     - moderate
+     - test_mode changes only while clk_samp is stopped, and after shift the
+       controller runs the start-up sequence, whose div_sync during reset
+       loads the divider. The integration notes now say so.
+     - The four-state reset simulation at 0.8 ns, which starts from an
+       unknown divider.
+   * - G6
+     - The plan said that the shift paths keep the release's hold repair,
+       but the grade's placement and tree are new.
+     - moderate
+     - Wording corrected: the grade's repair stages fix hold in func and
+       shift at SS and FF on the grade's own layout.
+     - Sign-off hold in shift at FF, and the scan shift simulation of all 16
+       chains on the grade's final netlist.
+   * - G7
+     - The scan ports' budget in func shrinks to 320 ps while every other
+       port delay is kept in picoseconds.
+     - minor
+     - No change: the specification gives the scan ports' budget as 40% of
+       the clock's period, so 320 ps is its figure at 800 ps. The plan says
+       why.
+     - Sign-off ``sdc`` in func.
+   * - G8
+     - The first synthesis's worst miss was attributed to clk_qtr, which
+       would mean over 3.2 ns of logic.
+     - minor
+     - It is a clk_qtr to clk_qtr path of 57 cells, a 24-stage full-adder
+       chain and a decode with 31 loads; the plan now names both ends.
+     - The synthesis timing report (``grade-1`` run record).
+   * - G9
+     - The power estimate of 55 mW matched no way of scaling: the whole
+       workload scaled by 1.18 gives 57.9 mW and 2.21% of drop.
+     - minor
+     - Estimate restated as 58 mW and 2.2%. The limits' fixed SRAM power
+       assumption does not scale with the clock; scaled, it would add about
+       0.16 points of drop, still inside 3%.
+     - Sign-off ``power`` and ``ir`` at 0.8 ns.
+   * - G10
+     - The trigger latency has no goal, the plan does not say that the bench
+       runs at 0.8 ns, and it names no report of the clock caps.
+     - minor
+     - The design description sets clk_samp to 0.8 ns, so every bench run
+       gets ``+period_ns=0.8``. The latency runs pass only at exactly 13
+       cycles. The caps are measured by the project's clock tree check.
+     - ``make grade-bench`` and ``make grade-checks``.

@@ -285,6 +285,21 @@ neighbours' wire and logic delays, so they stay in picoseconds and take a
 larger share of each period. Below, the time left inside the block is the
 period less the uncertainty of the capturing clock and the budget outside.
 Each figure is before the 5% derate, and an SRAM's own delays carry 10%.
+The spread between launch and capture clocks and the derate of the two clock
+paths come off every row as well, at most the 80 ps spread cap and about
+35 ps of derate on release 1.0's tree.
+
+Port budgets count from the mean clock arrival at the port's registers, as
+the specification states. The sample bus registers and the registers that
+take div_sync (``sync_seen`` and the replica phase counter) are on the
+clk_samp tree, so their latency cancels against the mean, and only their
+spread about it comes off the row. The divider flops, clocked ahead of the
+tree, take div_sync one cycle later from ``sync_seen`` and no port feeds them.
+
+Both divided clocks rise on the same clk_samp edge. clk_half is the counter's
+inverted low bit and clk_qtr its inverted high bit, declared with the edges
+{1 3 5} and {1 5 9} of clk_samp, so a clk_half to clk_qtr path has a whole
+clk_half cycle.
 
 ========================================== =============================== ===========
 Path                                       Derivation                      Left (ps)
@@ -295,7 +310,9 @@ Phase tracker loop, one clk_samp cycle     800 - 28.24                     771.8
 clk_samp to clk_samp                       800 - 28.24                     771.8
 clk_samp to clk_half, clk_half to clk_samp 800 - 56.48, 800 - 28.24        743.5
 clk_samp to clk_qtr                        800 - 112.95                    687.1
+clk_qtr to clk_samp                        800 - 28.24                     771.8
 clk_half to clk_half, clk_half to clk_qtr  1,600 - 56.48, 1,600 - 112.95   1,487.1
+clk_qtr to clk_half                        1,600 - 56.48                   1,543.5
 clk_qtr to clk_qtr                         3,200 - 112.95                  3,087.1
 Deskew SRAM write (clk_half)               1,600 - 56.48 - 55 setup        1,488.5
 Deskew and record SRAM read (clk_qtr)      3,200 - 112.95 - 240 clock-Q    2,847.1
@@ -305,6 +322,9 @@ hclk to clk_qtr and back, max delay        one clk_qtr period              3,200
 Scan ports in func, 40% outside            800 - 320 - 28.24               451.8
 ========================================== =============================== ===========
 
+The scan ports are the only ones whose budget the specification gives as a
+share of the period (40%), so theirs shrinks from 376.5 ps to 320 ps.
+
 The grade takes 141 ps from every clk_samp path, 282 ps from clk_half paths
 and 565 ps from clk_qtr paths. Release 1.1's setup report at SS shows where
 that bites as laid out for 941 ps: about 17 clk_samp endpoints (the sample bus
@@ -312,8 +332,11 @@ input registers and the div_sync restart decode in the time base, +130 ps)
 and about 100 clk_qtr endpoints (payload CRC, header parser, registers, lane
 merge) have less slack than the period loses, and the phase tracker's loop
 keeps about 60 ps. The first synthesis against 800 ps, before any layout
-repair, missed by 150 ps at worst (the trigger release's timestamp compare,
-a 24-bit carry chain on clk_qtr) with 5.1 ns of negative slack in all.
+repair, missed by 150 ps at worst with 5.1 ns of negative slack in all. Its
+worst path runs from clk_qtr to clk_qtr, from the sequencer's ``latest``
+register to the trigger release's slot registers, 57 cells deep: a 24-stage
+full-adder chain of the timestamp compare (1.3 ns), then a decode whose output
+drives 31 loads.
 
 Clock insertion and spread keep their caps in picoseconds: 350 ps on
 clk_samp and 420 ps on the divided clocks at every sink, and 80 ps at every
@@ -353,10 +376,15 @@ Scan shift runs at 100 MHz through the clk_samp pin in either grade, with the
 dividers and hclk bypassed, so the grade shares the release's shift
 constraints (``constraints/shift.sdc``) and only the functional ones change
 (``constraints/1250/func.sdc``). The bypass muxes and their select are the
-release's, and the shift paths keep the release's hold repair. A div_sync
+release's. The grade's layout gets its own hold repair in both modes at both
+corners, because its placement and tree are new. A div_sync
 while the clocks run still stretches a divided cycle and never shortens one,
-so no path between the synchronous clocks gets less than its single cycle of
-800 ps at a restart. hclk keeps its own 200 MHz, and only the bound on its
+because the divider holds at 3 (both clocks low) until it agrees with the
+replica phase counter. No path between the synchronous clocks then gets less
+than its single cycle at a restart. Only a div_sync during reset loads the
+divider at once, when nothing is clocked out of reset. test_mode changes only
+while clk_samp is stopped, and after shift the controller runs the start-up
+sequence of the integration notes, which loads the divider again. hclk keeps its own 200 MHz, and only the bound on its
 bridge paths shrinks, to one clk_qtr period of 3.2 ns.
 
 Floorplan, power and scan
@@ -372,8 +400,11 @@ overflow flops included, in 16 chains.
 
 Power rises with the clock. Release 1.0's workload drew 49.2 mW at TT, 34.2
 mW of it in the SRAMs, with 1.88% of static drop. At 1.18 times the clock the
-logic's dynamic power rises about as much, so we expect about 55 mW and a
-drop near 2.1%, inside the 3% limit.
+dynamic power of logic and SRAMs rises about as much, so we expect about
+58 mW and a drop near 2.2%, inside the 3% limit. The specification's
+assumption of 4 mW per register file and 3 mW per single-port SRAM is a fixed
+figure in the limits and does not scale with the clock. Scaled by 1.18 it
+would add 4.3 mW, about 0.16 points of drop.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +422,11 @@ bench_stream_gap_cycles          one record per clk_qtr cycle      0
                                  while rec_ready is high
 ================================ ================================= ==========
 
-The trigger latency of exactly 13 clk_qtr cycles is checked by the
-testbench's latency, skew and header runs, which pass only at that figure.
+The grade's design description gives clk_samp a period of 0.8 ns, so every
+testbench run of the sign-off gets ``+period_ns=0.8``. The trigger latency of
+exactly 13 clk_qtr cycles is checked by the testbench's latency, skew and
+header runs, which pass only at that figure. Insertion and spread at every
+sink and crossing pair are measured on the routed database by the project's
+clock tree check (``make grade-checks``).
 The sign-off must pass in func and shift, with setup at SS and 5% OCV and
 hold at SS and FF, inside the frozen outline and the clock caps.

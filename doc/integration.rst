@@ -92,6 +92,11 @@ controller:
 Each reset is synchronized inside the block per domain, and no port takes a
 transfer while the logic behind it is in reset (the AHB slave answers ERROR).
 
+The divider flops are not in a scan chain and keep counting during scan. The
+tester changes ``test_mode`` only while clk_samp is stopped, and after scan
+the controller runs steps 1 to 3 again, so that the div_sync during reset
+loads the divider in its own phase.
+
 Trigger position
 ----------------
 
