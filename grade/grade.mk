@@ -76,6 +76,7 @@ grade-checks: grade-final
 	$(grade_make) $(GRADE_CHECKS) SIGNOFF_CONFIG=$(GRADE_CONFIG) FOUR_STATE_PERIOD=$(GRADE_PERIOD_NS)
 	$(grade_make) scan-check SCAN_NETLIST=build/flow/final.v
 	$(grade_make) scan-table
+	cp $(GRADE_TREE)/doc/scan.inc.rst doc/scan-1.2.inc.rst
 
 # Hand-off views of the grade, with the check of the timing abstract; the picture and the
 # latency table join the documents beside those of the earlier releases
@@ -83,6 +84,7 @@ grade-views: grade-final
 	$(grade_make) views latency-table abstract-check abstract-check-bad picture pin-table
 	cp $(GRADE_TREE)/doc/layout.png doc/layout-1.2.png
 	cp $(GRADE_TREE)/doc/latency.inc.rst doc/latency-1.2.inc.rst
+	cmp $(GRADE_TREE)/doc/pins.inc.rst doc/pins.inc.rst
 
 grade-signoff: grade-checks grade-views
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)

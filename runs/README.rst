@@ -131,6 +131,34 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - as eco-2, 63.8%
+   * - grade-synth-1
+     - release 1.1's RTL at 0.8 ns, 4a72eb9
+     - synthesis of the 1.25 GHz grade
+     - -150 (estimate, clk_qtr)
+     - -5,086 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 55,020 cells
+   * - grade-1
+     - 4a72eb9, release settings
+     - grade to GDS; whole sign-off: every check passed but ``record`` (no
+       row yet); clk_samp insertion 347.3 ps against 350
+     - +11.5 / +145.7 / +117.3 (sign-off +15.3)
+     - 0
+     - +9.0 (sign-off +8.4)
+     - 0
+     - 0
+     - 62,387 cells, 64.0%
+   * - grade-2
+     - 6941515, three clock delay buffers
+     - grade to GDS; clk_samp insertion 329.4 ps, spread 51.9 ps
+     - +13.6 / +148.8 / +99.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62,670 cells, 64.0%
 
 Release runs and CI rehearsals
 ------------------------------
