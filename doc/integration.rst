@@ -173,6 +173,43 @@ divided clocks, where the new flops sit on the longest clk_half leaf:
 
 .. include:: latency-1.1.inc.rst
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function as a faster grade: clk_samp at
+1.25 GHz (800 ps), clk_half at 625 MHz and clk_qtr at 312.5 MHz, with hclk
+and the scan shift clock unchanged. It was laid out anew, so its placement,
+clock tree and routing are its own, but its die, core, pins, pin shapes and
+pin order are release 1.0's, held by the sign-off's frozen table. A top level
+built around release 1.0 or 1.1 takes release 1.2 in the same place; the pin
+table above is written again from the grade's layout and is the same file.
+
+What changes for the top level:
+
+- The acquisition controller and the deserializer run at the grade's clock.
+  The port budgets stay in picoseconds (sample bus 420 ps and div_sync
+  400 ps on clk_samp, 1.9 ns and 1.7 ns on the east edge, 2.7 ns on AHB), so
+  they take a larger share of each period. The scan ports in func keep 40% of
+  the period, 320 ps. The register bridge is bounded by one clk_qtr period
+  of the grade, 3.2 ns.
+- The clock insertion delays differ, and the top's tree must be balanced to
+  these figures, not to release 1.0's:
+
+.. include:: latency-1.2.inc.rst
+
+- The trigger still leaves 13 clk_qtr cycles after the aligned cycle, which
+  is 41.6 ns at the grade's clock.
+- The scan chains are the grade's own, with every flop but the divider and
+  the reset synchronizers, release 1.1's three overflow flops included:
+
+.. include:: scan-1.2.inc.rst
+
+- Power at the workload rises with the clock; the README gives the grade's
+  figure and its static drop.
+
+``make grade-views`` builds the grade's hand-off set into
+``build/grade/tree/build/views``, with the same views as above.
+
 Power and IR drop
 -----------------
 

@@ -152,10 +152,11 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 62,387 cells, 64.0%
    * - grade-2
      - 6941515, three clock delay buffers
-     - grade to GDS; clk_samp insertion 329.4 ps, spread 51.9 ps
-     - +13.6 / +148.8 / +99.7
+     - grade to GDS; clk_samp insertion 329.4 ps, spread 51.9 ps; whole
+       sign-off of ``ozona_trg_1250`` with ``--record``: PASS, 29 checks
+     - +13.6 / +148.8 / +99.7 (sign-off +18.3)
      - 0
-     - +8.9
+     - +8.9 (sign-off +9.0)
      - 0
      - 0
      - 62,670 cells, 64.0%
@@ -206,7 +207,11 @@ Records
   1.0, the failing case of release 1.1.
 - :doc:`2026-12-21-eco-release-1.1`: the ECO of release 1.1, its netlist
   patch, layout and sign-off.
+- :doc:`2026-12-21-grade-first-layout`: the first layouts of the 1.25 GHz
+  grade, the misses by class, and the clock delay buffers.
+- :doc:`2026-12-21-grade-signoff`: the whole sign-off of the grade and its
+  worst paths.
 
-``signoff.csv`` holds the main figures of route-6 (``ozona_trg``) and of
-eco-2 (``ozona_trg_eco``), each written by its whole sign-off with
-``--record``.
+``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
+eco-2 (``ozona_trg_eco``) and of grade-2 (``ozona_trg_1250``), each written
+by its whole sign-off with ``--record``.

@@ -16,6 +16,23 @@ ozona_trg,setup_slack_ns,0.130035
 ozona_trg,synth_cells,55355
 ozona_trg,timed_endpoints,60197
 ozona_trg,wire_length_um,437628
+ozona_trg_1250,bench_cycles,46649
+ozona_trg_1250,bench_decoded_gsym_s,4.8864
+ozona_trg_1250,bench_lost_packets,0
+ozona_trg_1250,bench_stream_gap_cycles,0
+ozona_trg_1250,cell_area_um2,9289.24
+ozona_trg_1250,core_area_um2,20370
+ozona_trg_1250,die_area_um2,21629.7
+ozona_trg_1250,excepted_endpoints,190
+ozona_trg_1250,exceptions,9
+ozona_trg_1250,hold_slack_ns,0.009003
+ozona_trg_1250,max_delays_ns,3.2
+ozona_trg_1250,period_ns,0.8
+ozona_trg_1250,power_mw,53.7377
+ozona_trg_1250,setup_slack_ns,0.018295
+ozona_trg_1250,synth_cells,55020
+ozona_trg_1250,timed_endpoints,60212
+ozona_trg_1250,wire_length_um,452816
 ozona_trg_eco,bench_cycles,46649
 ozona_trg_eco,bench_decoded_gsym_s,4.1534
 ozona_trg_eco,bench_lost_packets,0

@@ -9,11 +9,26 @@ into a ping-pong decode table of four SRAMs, read over a valid/ready stream or
 AHB. It is built flat in ASAP7 at 1.0625 GHz with clk_samp / 2 and / 4
 domains, 55,355 cells and seven SRAMs, on a die of 131.76 x 164.16 um.
 Release 1.1 adds a sticky overflow bit for each trio's deskew event queue, as
-an ECO on release 1.0's routed database.
+an ECO on release 1.0's routed database. Release 1.2 is release 1.1's
+function as a 1.25 GHz grade (20 GS/s, 4.70 Gsym/s on every trio), laid out
+anew in release 1.0's die and pins.
 
-![Layout of release 1.1: standard cells coloured by unit, from the front ends in the west to the records in the east](doc/layout-1.1.png)
+![Layout of release 1.2, the 1.25 GHz grade: standard cells coloured by unit, from the front ends in the west to the records in the east](doc/layout-1.2.png)
 
 ## Status
+
+**Release 1.2, the 1.25 GHz grade: SIGNOFF PASS** (grade-2, the layout of
+6941515; see [doc/release-1.2.rst](doc/release-1.2.rst)). The whole
+sign-off of `signoff/ozona_trg_1250.toml` with `--record` gave SIGNOFF PASS
+in func and shift at clk_samp 800 ps, 29 checks passed, with antenna,
+rebuilt, levels, faults and record not applicable
+([runs/2026-12-21-grade-signoff.rst](runs/2026-12-21-grade-signoff.rst)).
+The grade is release 1.1's RTL, synthesized and laid out anew by the release
+flow with its own constraints (`constraints/1250/func.sdc`); its die, pins
+and pin order are release 1.0's, held by the frozen table. It closed by
+implementation alone, with no RTL change. `make grade` builds and signs off
+the grade alone, and `make signoff` builds it after release 1.0 and its ECO.
+The release 1.2 column of the table quotes grade-2.
 
 **Release 1.1: SIGNOFF PASS** (the commit of `main` whose
 message begins "Release 1.1"; see [doc/release-1.1.rst](doc/release-1.1.rst)).
@@ -108,37 +123,56 @@ Open, and not covered by the sign-off:
   divided clocks' and the shift mode's are in the latency table of the views
   and the integration notes.
 
+Open for release 1.2, the grade:
+
+- Hold at FF has 9.0 ps of margin in sign-off, and setup at SS 18.3 ps: the
+  flow repairs to 10 ps, and the sample bus input registers, with 351.8 ps
+  from the west pins, are the worst setup endpoints.
+- Power at the grade's clock is 53.7 mW at TT, 35.9 mW of it in the SRAMs,
+  whose views are typical only, so power and IR drop are estimates. The
+  specification's fixed SRAM power figures (4 and 3 mW) do not scale with
+  the clock.
+- DRC of the grade: the whole run checked 48 of the die's 238 windows; the
+  further draws are in [runs/2026-12-21-grade-drc-windows.rst](runs/2026-12-21-grade-drc-windows.rst).
+- Release 1.1's open items hold for the grade's function: the radix-5
+  demapping, the three mutant survivors that change no port, the zero-delay
+  view of same-edge crossings, overflow simulated in programmed mode only,
+  and `control_tb`'s 39 listed failures. The grade's scan chains hold every
+  flop but the divider and the reset synchronizers, the three overflow flops
+  included.
+
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Source |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | `make clock-tree`, `make eco-checks` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | as above |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | as above |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | `make crossings`, `make eco-checks` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | 0.19% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | whole sign-off goals and frozen |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s | 4.1534 Gsym/s | 4.1534 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | testbench latency, skew, match_header |
-| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | testbench queue_overflow, skew, review_cases |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | whole sign-off size, frozen |
-| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | whole sign-off goals |
-| Router violations, overflow | 0 | 0, 0 | 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | whole sign-off and `--seed` draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | whole sign-off |
-| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | pass | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Source |
+|---|---|---|---|---|---|
+| clk_samp period, divided clocks | 941.18 ps; release 1.2: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | `make clock-tree`, `make eco-checks`, `make grade-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | `make crossings`, `make eco-checks`, `make grade-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s; release 1.2: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (48 of 238 windows in the whole run), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | whole sign-off |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | pass | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -148,11 +182,12 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `rtl/` | the SystemVerilog RTL, one module per file; `macros/` holds the SRAM simulation models |
 | `model/`, `tests/cases/` | the reference model and the generated test cases it checks |
 | `tb/` | the top-level testbench (`tb/ozona_tb.sv`) and the unit testbenches (`tb/unit/`, `tb/bench.mk`) |
-| `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc` |
+| `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
 | `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset |
-| `signoff/` | the sign-off configurations of release 1.0 and of its ECO (release 1.1), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1) and of the 1.25 GHz grade (release 1.2), the locked limits and the pending list |
 | `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
+| `grade/`, `designs/` | release 1.2: the grade's make rules and settings, and its design description |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -179,7 +214,9 @@ floorplan, crossing and clock checks failing on their bad inputs. For
 release 1.1 it checks the patched cases, runs `signoff run --only
 lock,design,bench` on the patched copy, runs every unit testbench on both
 RTL copies (failing on a mutant copy too), and shows release 1.0's RTL failing
-the overflow case. The last CI rehearsal in a clean clone with an empty HOME
+the overflow case. For the 1.25 GHz grade it runs `signoff run --only
+lock,design,bench` at 0.8 ns, the grade's flow through global placement with
+the floorplan check, the early sign-off run and the equivalence proof. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
@@ -188,8 +225,9 @@ project's own checks on the final layout (crossings, clock insertion and
 spread at SS and FF, SLVT share, utilisation, the scan shift simulation on
 the final netlist, the four-state reset), writes the layout picture and the
 generated tables of the integration notes, runs the whole sign-off, and
-reports the worst paths; then it does the same for release 1.1's ECO.
-`SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-off runs.
+reports the worst paths; then it does the same for release 1.1's ECO and for
+the 1.25 GHz grade. `SIGNOFF_FLAGS=--record` or `--release` is passed to all
+three sign-off runs.
 The release runs are recorded in [runs/README.rst](runs/README.rst) with
 their times.
 
@@ -200,6 +238,13 @@ sign-off, whose extraction it starts from. Its steps are also targets:
 `eco-final`, `eco-checks`, `eco-views` and `eco-signoff`; `make
 eco-failing-case` runs the overflow case on release 1.0's RTL. The tools are
 those of release 1.0.
+
+The grade of release 1.2 is built in its own copy of the project,
+`build/grade/tree`, whose RTL, testbench and model are release 1.1's patched
+copies and whose constraints and settings are the grade's. Its steps are
+targets too: `make grade-tree`, `grade-bench`, `grade-synth`, `grade-place`,
+`grade-route`, `grade-final`, `grade-checks`, `grade-views` and
+`grade-signoff`, and `make grade` runs them all.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
