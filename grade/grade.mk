@@ -86,7 +86,8 @@ grade-views: grade-final
 	cp $(GRADE_TREE)/doc/latency.inc.rst doc/latency-1.2.inc.rst
 	cmp $(GRADE_TREE)/doc/pins.inc.rst doc/pins.inc.rst
 
-grade-signoff: grade-checks grade-views
+# The frozen table compares the grade with release 1.0's final layout
+grade-signoff: grade-checks grade-views $(FLOW_DIR)/final.def
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
 	$(grade_make) worst-paths SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/ozona_trg_1250/parasitics
 
