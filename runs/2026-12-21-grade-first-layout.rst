@@ -80,6 +80,11 @@ Hold WNS at FF (flow)              +9.0 ps    +8.9 ps
 Cells                              62,387     62,670
 ================================== ========== ==========
 
+The scripted repair stage on the routed database found nothing to mend::
+
+    eco: worst setup 13.56 ps, worst hold 8.89 ps over both modes on extracted wires
+    eco: no edits
+
 The worst spread is now between ``u_timebase.restart_number`` on clk_samp
 and ``u_timebase.qtr_cycle`` on clk_qtr, 28 ps under its cap, and clk_samp
 has 20.6 ps under its cap. The whole sign-off of grade-2 is recorded in
