@@ -49,3 +49,15 @@ that tree 20 ps under its 350 ps cap (``runs/2026-12-21-grade-first-layout.rst``
 Its sign-off configuration, ``signoff/ozona_trg_1250.toml``, has the same
 limits as release 1.0, a frozen table against release 1.0's final layout for
 ports, pins, pin order and outline, and the grade's goals.
+
+For the top level
+-----------------
+
+The block sits in the same place with the same pins, but its clock insertion
+delays, scan chains and power are the grade's own. :doc:`integration`
+(Release 1.2) lists what changes: the top's tree is balanced to the grade's
+latency table, the controller's divided clock still comes from the same
+div_sync, and the trigger leaves 13 clk_qtr cycles, 41.6 ns, after the
+aligned cycle. Read ID to tell the functions apart; it is release 1.1's
+0x4F5A0101 in both grades, so the grade is told by the clock the top gives
+it.
