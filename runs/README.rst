@@ -177,6 +177,8 @@ Commit       Run      Result                                   Time
                       and ``ozona_trg_eco``, 30 checks
 2364f3a      CI       passed                                   15.6 min
 e93de29      CI       passed, the unit-testbench runs included  11.7 min
+85d7935      CI       passed, the grade's bench, placement,     24.9 min
+                      early run and equivalence included
 ============ ======== ======================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are
