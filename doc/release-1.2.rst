@@ -5,7 +5,8 @@ Release 1.2 is release 1.1's function as a faster grade, with clk_samp at
 1.25 GHz (20 GS/s on every wire pair) instead of 1.0625 GHz. It was
 synthesized and laid out anew inside release 1.0's die, with release 1.0's
 pins in their places and order, so that a top level takes either grade in the
-same place. It is the commit of ``main`` whose message begins "Release 1.2".
+same place. Its release commit is f2ba862, and its release run is recorded
+in ``runs/README.rst``.
 ``make signoff`` rebuilds release 1.0, its 1.1 ECO and the grade from the
 committed files and runs all three sign-offs, and ``make grade`` builds and
 signs off the grade alone. The README's table gives the figures of each

@@ -160,6 +160,16 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 62,670 cells, 64.0%
+   * - release-1.2
+     - 4cd3be0 and f2ba862, clean clone
+     - release 1.0 rebuilt, then the ECO and the grade (the DEF of grade-2);
+       whole sign-offs with the release bars: PASS
+     - +13.6 / +148.8 / +99.7 (sign-off +18.3)
+     - 0
+     - +8.9 (sign-off +9.0)
+     - 0
+     - 0
+     - as grade-2, 64.0%
 
 Release runs and CI rehearsals
 ------------------------------
@@ -179,10 +189,26 @@ Commit       Run      Result                                   Time
 e93de29      CI       passed, the unit-testbench runs included  11.7 min
 85d7935      CI       passed, the grade's bench, placement,     24.9 min
                       early run and equivalence included
+4cd3be0      release  stopped after ``ozona_trg`` passed (29    50 min
+                      checks): the ECO's copy of the project
+                      had no link to grade/
+f2ba862      release  the same clone at f2ba862, ``make          98 min
+                      eco-signoff grade-signoff``: SIGNOFF
+                      PASS ``ozona_trg_eco`` (30 checks) and
+                      ``ozona_trg_1250`` (30 checks)
 ============ ======== ======================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are
-upper figures.
+upper figures. The release run of release 1.2 went in two steps: the fresh
+clone of 4cd3be0 rebuilt release 1.0 and passed its sign-off with the release
+bars, then stopped at the ECO's synthesis, because the ECO's copy of the
+project lacked the grade's make include. After the fix, the same clone was
+updated to f2ba862 and the ECO's and the grade's targets ran there, on
+release 1.0's database of the first step (release 1.0's inputs are the same
+in both commits). All three final DEF files equal those of the runs recorded
+above byte for byte (release 1.0 6e425999..., release 1.1 d957f572...,
+grade-2 34bc8799...), and the generated picture and tables equal the
+committed ones.
 
 Records
 -------
@@ -213,6 +239,8 @@ Records
   grade, the misses by class, and the clock delay buffers.
 - :doc:`2026-12-21-grade-signoff`: the whole sign-off of the grade and its
   worst paths.
+- :doc:`2026-12-21-grade-drc-windows`: further draws of the DRC windows on the
+  grade's layout.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``) and of grade-2 (``ozona_trg_1250``), each written

@@ -28,7 +28,13 @@ flow with its own constraints (`constraints/1250/func.sdc`); its die, pins
 and pin order are release 1.0's, held by the frozen table. It closed by
 implementation alone, with no RTL change. `make grade` builds and signs off
 the grade alone, and `make signoff` builds it after release 1.0 and its ECO.
-The release 1.2 column of the table quotes grade-2.
+The release 1.2 column of the table quotes grade-2. The release run of
+f2ba862 in a fresh clone rebuilt release 1.0, its ECO and the grade, with
+every final DEF byte for byte as before, and gave SIGNOFF PASS for all three
+with the release bars (`ozona_trg` 29 checks, `ozona_trg_eco` and
+`ozona_trg_1250` 30 each). It ran in two steps, 50 and 98 minutes, because
+the first commit's ECO copy lacked a link that the Makefile needs
+([runs/README.rst](runs/README.rst)).
 
 **Release 1.1: SIGNOFF PASS** (the commit of `main` whose
 message begins "Release 1.1"; see [doc/release-1.1.rst](doc/release-1.1.rst)).
@@ -132,8 +138,10 @@ Open for release 1.2, the grade:
   whose views are typical only, so power and IR drop are estimates. The
   specification's fixed SRAM power figures (4 and 3 mW) do not scale with
   the clock.
-- DRC of the grade: the whole run checked 48 of the die's 238 windows; the
-  further draws are in [runs/2026-12-21-grade-drc-windows.rst](runs/2026-12-21-grade-drc-windows.rst).
+- DRC of the grade: the whole run's draw and 22 further draws checked 223 of
+  the die's 238 windows, all clean; at most 15 stay unchecked, and six of the
+  earlier releases' seeds were not run on the grade
+  ([runs/2026-12-21-grade-drc-windows.rst](runs/2026-12-21-grade-drc-windows.rst)).
 - Release 1.1's open items hold for the grade's function: the radix-5
   demapping, the three mutant survivors that change no port, the zero-delay
   view of same-edge crossings, overflow simulated in programmed mode only,
@@ -167,7 +175,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | whole sign-off size, frozen |
 | ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | whole sign-off goals |
 | Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (48 of 238 windows in the whole run), pass | whole sign-off and `--seed` draws |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | whole sign-off and `--seed` draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | whole sign-off |
 | Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | `make scan-check` on the final netlist |
