@@ -196,6 +196,7 @@ f2ba862      release  the same clone at f2ba862, ``make          98 min
                       eco-signoff grade-signoff``: SIGNOFF
                       PASS ``ozona_trg_eco`` (30 checks) and
                       ``ozona_trg_1250`` (30 checks)
+b6936a5      CI       passed, on an otherwise idle machine      20.5 min
 ============ ======== ======================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are

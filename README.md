@@ -142,6 +142,9 @@ Open for release 1.2, the grade:
   the die's 238 windows, all clean; at most 15 stay unchecked, and six of the
   earlier releases' seeds were not run on the grade
   ([runs/2026-12-21-grade-drc-windows.rst](runs/2026-12-21-grade-drc-windows.rst)).
+- CI now runs the grade's bench, placement, early run and equivalence proof
+  too. Its rehearsals took 24.9 minutes on a loaded machine and 20.5 minutes
+  on an idle one (b6936a5), at or above the 20 minutes aimed at.
 - Release 1.1's open items hold for the grade's function: the radix-5
   demapping, the three mutant survivors that change no port, the zero-delay
   view of same-edge crossings, overflow simulated in programmed mode only,
