@@ -13,13 +13,13 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$env(RECORD_MACRO).lib
 
 set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef [glob $lef_dir/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]
 read_lef $lef_dir/fakeregfile_128x64.lef
-read_lef $lef_dir/fakeram_256x64.lef
+read_lef $lef_dir/$env(RECORD_MACRO).lef
 
 # Cells left out
 # Every flop must have a scan twin of the same pinout, so DFFHQx4 (Q only) goes,

@@ -5,10 +5,12 @@ TOOL_THREADS := 8
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-KIT_MACRO_LIBS := $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeram_256x64.lib
+# The decode table's SRAM, which a derivative names on the command line
+RECORD_MACRO ?= fakeram_256x64
+KIT_MACRO_LIBS := $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/$(RECORD_MACRO).lib
 
 # Synthesis: $(call synthesize,OUTPUT_FOLDER,SDC,RTL_FILES)
-synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3)
+synthesize = RECORD_MACRO=$(RECORD_MACRO) gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3)
 
 # Router: $(call route_stage,SCRIPT) runs one layout stage from the project's root
 route_stage = laypnr -exit $(1)
