@@ -16,6 +16,7 @@ include checks/checks.mk
 include tb/bench.mk
 include eco/eco.mk
 include grade/grade.mk
+include derivative/derivative.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -65,7 +66,7 @@ FOUR_STATE_BAD_CLOCKS := f5becbc^:rtl/ozona_clocks.sv
 
 # $(1) netlist, $(2) folder
 define scan_shift_run
-	$(PYTHON) checks/scan_shift.py prepare --netlist $(1) --out $(2) > $(2)/trace.txt || { cat $(2)/trace.txt; exit 1; }
+	$(PYTHON) checks/scan_shift.py prepare --netlist $(1) --out $(2) --record-macro $(RECORD_MACRO) > $(2)/trace.txt || { cat $(2)/trace.txt; exit 1; }
 	timeout $(SIM_TIMEOUT) $(call simulate_cells,$(2)/files.f,scan_shift,1) +stimulus=$(2)/stimulus.mem \
 		> $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
 endef
@@ -106,7 +107,7 @@ scan-check-bad: $(SCAN_NETLIST)
 four-state:
 	rm -rf $(SCAN_DIR)/reset
 	mkdir -p $(SCAN_DIR)/reset
-	$(PYTHON) checks/four_state_reset.py prepare --out $(SCAN_DIR)/reset
+	$(PYTHON) checks/four_state_reset.py prepare --out $(SCAN_DIR)/reset --record-macro $(RECORD_MACRO)
 	timeout $(SIM_TIMEOUT) $(call simulate_cells,$(SCAN_DIR)/reset/files.f,ozona_tb,1) +test=reset_acq \
 		$(if $(FOUR_STATE_PERIOD),+period_ns=$(FOUR_STATE_PERIOD)) > $(SCAN_DIR)/reset/sim.log 2>&1 || { tail -30 $(SCAN_DIR)/reset/sim.log; exit 1; }
 	$(PYTHON) checks/four_state_reset.py judge --log $(SCAN_DIR)/reset/sim.log

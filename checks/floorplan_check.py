@@ -11,7 +11,7 @@ import sys
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEFS = ["lef/asap7_tech_1x_201209.lef", "lef/asap7sc7p5t_28_R_1x_220121a.lef",
         "lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-        "lef/fakeregfile_128x64.lef", "lef/fakeram_256x64.lef"]
+        "lef/fakeregfile_128x64.lef", "lef/fakeram_256x64.lef", "lef/fakeram_256x128.lef"]
 
 # Clock sources of the functional mode, by the driver of the clock net
 CLOCK_ROOTS = {"PIN clk_samp": "clk_samp",
@@ -30,7 +30,7 @@ FROZEN_CORE = (127.44, 159.84)
 FROZEN_MARGIN = 2.16
 SETTINGS = ["core_width", "core_height", "core_margin", "macro_halo_x", "macro_halo_y", "macro_channel",
             "signal_layers", "scan_chains", "scan_keep_out", "pin_layer_west_east",
-            "pin_layer_north_south", "deskew_orientation", "record_orientation"]
+            "pin_layer_north_south", "deskew_orientation", "record_orientation", "record_macro", "record_count"]
 
 
 class Report:
@@ -265,10 +265,10 @@ def main():
 
     deskew = sorted((name for name in macros if macros[name]["master"] == "fakeregfile_128x64"),
                     key=lambda name: int(re.search(r"g_trio\[(\d)\]", name).group(1)))
-    records = [name for name in macros if macros[name]["master"] == "fakeram_256x64"]
-    if len(deskew) != 3 or len(records) != 4:
-        faults.append(f"{len(deskew)} deskew and {len(records)} record SRAMs, not 3 and 4")
-    planned = {"fakeregfile_128x64": settings["deskew_orientation"], "fakeram_256x64": settings["record_orientation"]}
+    records = [name for name in macros if macros[name]["master"] == settings["record_macro"]]
+    if len(deskew) != 3 or len(records) != int(settings["record_count"]):
+        faults.append(f"{len(deskew)} deskew and {len(records)} record SRAMs, not 3 and {settings['record_count']}")
+    planned = {"fakeregfile_128x64": settings["deskew_orientation"], settings["record_macro"]: settings["record_orientation"]}
     for name, component in macros.items():
         orient = {"N": "R0"}.get(component["orient"], component["orient"])
         if orient != "R0" or planned[component["master"]] != "R0":
@@ -295,7 +295,7 @@ def main():
         left, bottom, right, top = box(name)
         if left < (core_left + core_right) / 2 or bottom < (core_bottom + core_top) / 2 - 45:
             faults.append(f"{name} is not in the north-east")
-    report.check("macros", faults, f"{len(macros)} macros, pins west, deskew column and record quad in place")
+    report.check("macros", faults, f"{len(macros)} macros, pins west, deskew column and record columns in place")
 
     # Keep-outs: no row and no standard cell within the halo of a macro
     faults = []

@@ -10,7 +10,6 @@ import sys
 KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
 # The RTL instantiates LVT cells, and the kit has models of the RVT cells only
 MODEL_FILES = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v"]
-MACRO_MODELS = ["macros/fakeregfile_128x64.sv", "macros/fakeram_256x64.sv"]
 TESTBENCH = "tb/ozona_tb.sv"
 PASS_LINE = "BENCH PASS"
 
@@ -43,7 +42,8 @@ def prepare(arguments):
         if not replacement or not os.path.isfile(replacement):
             raise ValueError(f"bad --swap {swap}")
         swaps[original] = replacement
-    files = rtl_files(swaps) + MACRO_MODELS + [TESTBENCH] + model_copies(os.path.join(arguments.out, "cells"))
+    macro_models = ["macros/fakeregfile_128x64.sv", f"macros/{arguments.record_macro}.sv"]
+    files = rtl_files(swaps) + macro_models + [TESTBENCH] + model_copies(os.path.join(arguments.out, "cells"))
     with open(os.path.join(arguments.out, "files.f"), "w") as listing:
         listing.writelines(path + "\n" for path in files)
     for original, replacement in swaps.items():
@@ -70,6 +70,7 @@ def main():
     step = steps.add_parser("prepare")
     step.add_argument("--out", required=True)
     step.add_argument("--swap", action="append", default=[], metavar="RTL=FILE")
+    step.add_argument("--record-macro", default="fakeram_256x64")
     step = steps.add_parser("judge")
     step.add_argument("--log", required=True)
     arguments = parser.parse_args()

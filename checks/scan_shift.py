@@ -13,7 +13,6 @@ MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 FLAVOURS = ["R", "L", "SL"]
-MACRO_MODELS = ["macros/fakeregfile_128x64.sv", "macros/fakeram_256x64.sv"]
 TESTBENCH = "checks/scan_shift.sv"
 # Clock-to-output of the flop copies, in ns
 FLOP_DELAY = "0.02"
@@ -228,7 +227,8 @@ def prepare(arguments):
 
     copies = model_copies(os.path.join(out, "cells"))
     with open(os.path.join(out, "files.f"), "w") as files:
-        files.writelines(path + "\n" for path in copies + MACRO_MODELS + [arguments.netlist, TESTBENCH])
+        macro_models = ["macros/fakeregfile_128x64.sv", f"macros/{arguments.record_macro}.sv"]
+        files.writelines(path + "\n" for path in copies + macro_models + [arguments.netlist, TESTBENCH])
 
     for chain in chains:
         state = chain["fault"] or "traced"
@@ -376,6 +376,7 @@ def main():
     step.add_argument("--netlist", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--seed", type=int, default=1)
+    step.add_argument("--record-macro", default="fakeram_256x64")
     step = steps.add_parser("judge")
     step.add_argument("--out", required=True)
     step.add_argument("--log", required=True)

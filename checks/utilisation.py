@@ -13,15 +13,15 @@ FROZEN_CORE = (127.44, 159.84)
 FROZEN_START_PCT = 51.9
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeram_256x64.lef"]
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef"]
 # Fill and decap are left out of the used area, as the sign-off placement figure does
 NOT_USED = re.compile(r"^(FILLER|DECAP)")
 
 
-def master_areas():
+def master_areas(record_macro):
     areas = {}
     name = None
-    for lef in LEFS:
+    for lef in LEFS + [f"{record_macro}.lef"]:
         for line in open(os.path.join(KIT, lef)):
             words = line.split()
             if words[:1] == ["MACRO"]:
@@ -64,9 +64,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--report")
+    parser.add_argument("--record-macro", default="fakeram_256x64")
     args = parser.parse_args()
     try:
-        areas = master_areas()
+        areas = master_areas(args.record_macro)
         units, rows, components = read_def(args.def_file)
         row_height = min(abs(b[1] - a[1]) for a, b in zip(sorted(rows, key=lambda r: r[1]),
                                                            sorted(rows, key=lambda r: r[1])[1:])

@@ -197,7 +197,7 @@ worst-paths: $(FLOW_DIR)/15_final.odb flow/worst_paths.tcl
 KIT := $(FLOW_HOME)/platforms/asap7
 GDS_TECH := $(KIT)/KLayout/asap7.lyt
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x64.lef
+	$(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/$(RECORD_MACRO).lef
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py tools/tools.mk
@@ -216,7 +216,7 @@ layout-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/15_final.odb
 	python3 checks/clock_tree.py --sinks $(CHECK_DIR)/clock_tree/sinks.tsv --graph $(CHECK_DIR)/clock_tree/graph.tsv \
 		--report $(CHECK_DIR)/clock_tree.txt
 	python3 checks/slvt_share.py --def $(FLOW_DIR)/final.def --report $(CHECK_DIR)/slvt_share.txt
-	python3 checks/utilisation.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/synth/ozona_trg.v \
+	python3 checks/utilisation.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/synth/ozona_trg.v --record-macro $(RECORD_MACRO) \
 		--report $(CHECK_DIR)/utilisation.txt
 
 # Layout picture for the README, drawn in KLayout

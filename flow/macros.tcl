@@ -30,25 +30,31 @@ proc put_macro {name x y orientation} {
 }
 
 set deskew [macros_of fakeregfile_128x64]
-set records [macros_of fakeram_256x64]
-if {[llength $deskew] != 3 || [llength $records] != 4} {
-    error "macros: expected 3 deskew and 4 record SRAMs, found [llength $deskew] and [llength $records]"
+set records [macros_of $record_macro]
+if {[llength $deskew] != 3 || [llength $records] != $record_count} {
+    error "macros: expected 3 deskew and $record_count record SRAMs, found [llength $deskew] and [llength $records]"
 }
 set deskew_master [[ord::get_db] findMaster fakeregfile_128x64]
-set record_master [[ord::get_db] findMaster fakeram_256x64]
+set record_master [[ord::get_db] findMaster $record_macro]
 set deskew_width [microns [$deskew_master getWidth]]
 set deskew_height [microns [$deskew_master getHeight]]
 set record_width [microns [$record_master getWidth]]
 set record_height [microns [$record_master getHeight]]
 
-# Record SRAMs: two columns of two against the north and east core edges, pins west.
-# The east column's pins face the channel, where its drivers sit.
+# Record SRAMs: two columns against the north and east core edges, each stacked down
+# from the north edge, pins west. The east column's pins face the channel, where its
+# drivers sit.
 set east_x [snap_down [expr {$core_right - $record_width}] $core_left $grid_x]
 set west_x [snap_down [expr {$east_x - $macro_channel - $record_width}] $core_left $grid_x]
-set upper_y [snap_down [expr {$core_top - $record_height}] $core_bottom $grid_y]
-set lower_y [snap_down [expr {$upper_y - $record_height}] $core_bottom $grid_y]
-foreach name $records {x y} [list $west_x $upper_y $west_x $lower_y $east_x $upper_y $east_x $lower_y] {
-    put_macro $name $x $y $record_orientation
+set column_count [expr {$record_count / 2}]
+set column_records $records
+foreach x [list $west_x $east_x] {
+    set y $core_top
+    foreach name [lrange $column_records 0 [expr {$column_count - 1}]] {
+        set y [snap_down [expr {$y - $record_height}] $core_bottom $grid_y]
+        put_macro $name $x $y $record_orientation
+    }
+    set column_records [lrange $column_records $column_count end]
 }
 
 # Deskew register files: one per trio band, trio 0 south, in a column at the centre

@@ -12,7 +12,10 @@ set threads 8
 # Libraries (slow corner for placement)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap flavour {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
-set macro_names {fakeregfile_128x64 fakeram_256x64}
+# The decode table's SRAM, and how many of them make its two banks
+set record_macro fakeram_256x64
+set record_count 4
+set macro_names [list fakeregfile_128x64 $record_macro]
 set macro_lefs [lmap name $macro_names { string cat $platform_dir/lef/$name.lef }]
 set slow_libs {}
 foreach vt {RVT LVT SLVT} {
@@ -104,6 +107,10 @@ set scan_twins {
     DFFHQNx3 SDFHx3
 }
 
+# Spare cells for metal-only changes: none in this release
+set spare_prefix spare_
+set spare_group {}
+
 # Global placement
 set place_density 0.62
 set place_seed 1
@@ -133,7 +140,7 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 15
 set clock_delay_steps 6
 # SRAM clock pins, hung on their register trees after the tree is built
-set sram_clock_pins {fakeregfile_128x64 {wclk rclk} fakeram_256x64 clk}
+set sram_clock_pins [list fakeregfile_128x64 {wclk rclk} $record_macro clk]
 
 # Repair behind the tree
 set port_buffer BUFx4f_ASAP7_75t_R

@@ -13,7 +13,7 @@ GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_FLOW := $(GRADE_TREE)/build/flow
 GRADE_CONFIG := signoff/ozona_trg_1250.toml
 GRADE_PERIOD_NS := 0.8
-GRADE_LINKS := Makefile design.json designs checks tools macros signoff eco grade
+GRADE_LINKS := Makefile design.json designs checks tools macros signoff eco grade derivative
 GRADE_SDC := constraints/1250/func.sdc constraints/shift.sdc
 grade_make = $(MAKE) -C $(GRADE_TREE) --no-print-directory
 

@@ -1,14 +1,11 @@
-# SRAMs, scan, crossings and structure of the block, shared by release 1.0, its ECO and
-# the 1.25 GHz grade
+# Deskew SRAMs, scan, crossings and structure of the block, shared by release 1.0, its ECO,
+# the 1.25 GHz grade and the 256x128 derivative. Each configuration names its own decode
+# table SRAM.
 
-# SRAMs: the kit's views, the project's own simulation models
+# Deskew SRAMs: the kit's views, the project's own simulation models
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
 
 # Scan
 [[inserted]]

@@ -2,6 +2,11 @@
 include = ["signoff/ozona_trg.limits.toml", "signoff/ozona_trg.common.toml"]
 design = "design.json"
 
+# Decode table SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -4,6 +4,11 @@
 include = ["signoff/ozona_trg.limits.toml", "signoff/ozona_trg.common.toml"]
 design = "designs/ozona_trg_1250.json"
 
+# Decode table SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 # Modes
 # Scan shift runs at 100 MHz in either grade, so the grade shares the release's shift
 # constraints.

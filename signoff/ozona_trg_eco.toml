@@ -4,6 +4,11 @@
 include = ["signoff/ozona_trg.limits.toml", "signoff/ozona_trg.common.toml"]
 design = "designs/ozona_trg_eco.json"
 
+# Decode table SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 # Modes
 [[mode]]
 name = "func"
