@@ -13,6 +13,7 @@ EARLY_STAGE ?= 8_stitch
 include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
+include checks/spares.mk
 include tb/bench.mk
 include eco/eco.mk
 include grade/grade.mk
@@ -34,13 +35,17 @@ cases-check:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# What CI runs on every landing, release 1.1's patched copy and the 1.25 GHz grade included
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench grade-ci-place grade-early grade-equiv
+# What CI runs on every landing: release 1.0, release 1.1's patched copy, the 1.25 GHz
+# grade's bench and the 256x128 derivative. The grade's placement, early run and
+# equivalence proof left CI for the derivative's, to keep it near 20 minutes; make
+# signoff still runs them.
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad w128-bench w128-ci-place w128-early w128-equiv
 
 # Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
 # the views, the project's own checks on its final design and the sign-off command; then
 # release 1.1's ECO on that database, with its own checks, views and sign-off; then the
-# 1.25 GHz grade of release 1.2, laid out anew, with its own checks, views and sign-off
+# 1.25 GHz grade of release 1.2, laid out anew, with its own checks, views and sign-off;
+# then the 256x128 derivative of release 2.0 in the same way
 signoff: final gds views latency-table abstract-check abstract-check-bad picture pin-table crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-table
@@ -48,7 +53,8 @@ signoff: final gds views latency-table abstract-check abstract-check-bad picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) worst-paths
 	$(MAKE) eco-signoff
-	$(MAKE) grade-signoff
+	$(MAKE) grade-early grade-equiv grade-signoff
+	$(MAKE) w128-signoff
 
 # Scan shift and four-state reset simulations
 SCAN_DIR := build/scan

@@ -30,7 +30,8 @@ FROZEN_CORE = (127.44, 159.84)
 FROZEN_MARGIN = 2.16
 SETTINGS = ["core_width", "core_height", "core_margin", "macro_halo_x", "macro_halo_y", "macro_channel",
             "signal_layers", "scan_chains", "scan_keep_out", "pin_layer_west_east",
-            "pin_layer_north_south", "deskew_orientation", "record_orientation", "record_macro", "record_count"]
+            "pin_layer_north_south", "deskew_orientation", "record_orientation", "record_macro", "record_count",
+            "spare_prefix"]
 
 
 class Report:
@@ -162,6 +163,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/9_place.def")
     parser.add_argument("--netlist", default="build/flow/synth/ozona_trg.v")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, by default the settings' own")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -363,6 +365,8 @@ def main():
             net = net_of.get((source, "CLK" if cell.startswith("ICG") else "A"))
         return None
 
+    chain_nets = set()
+
     def next_scan_inputs(net):
         found = []
         seen = set()
@@ -372,6 +376,7 @@ def main():
             if net in seen:
                 continue
             seen.add(net)
+            chain_nets.add(net)
             for inst, pin in loads.get(net, []):
                 if inst == "PIN":
                     if pin.startswith("scan_out"):
@@ -383,6 +388,10 @@ def main():
         return found
 
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    # Spare flops stay out of the chains, tied off
+    prefix = settings["spare_prefix"] if arguments.spare_prefix is None else arguments.spare_prefix
+    spare_flops = {name for name in scan_flops if prefix and name.startswith(prefix)}
+    scan_flops -= spare_flops
     chained = set()
     lengths = []
     chains = int(settings["scan_chains"])
@@ -416,13 +425,30 @@ def main():
     left_out = scan_flops - chained
     if left_out:
         faults.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[:3]}")
+    chain_nets.discard(None)
+    enable_nets = set()
+    queue = [net_of.get(("PIN", "scan_en"))]
+    while queue:
+        net = queue.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for inst, pin in loads.get(net, []):
+            if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)\w*_ASAP7", master(inst)):
+                queue.append(net_of.get((inst, "Y")))
+    for name in sorted(spare_flops):
+        for pin in ("SI", "SE"):
+            net = net_of.get((name, pin))
+            if net in chain_nets or net in enable_nets or name in chained:
+                faults.append(f"spare flop {name} has {pin} on {'scan_en' if net in enable_nets else 'a chain'} net {net}")
     for name, component in design["components"].items():
         kept_out = any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), name)
                        for pattern in settings["scan_keep_out"].split())
         if kept_out and component["master"].startswith("SDF"):
             faults.append(f"{name} should stay out of the chains")
     report.check("scan chains", faults,
-                 f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} flops, one domain each")
+                 f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} flops, one domain each"
+                 + (f", {len(spare_flops)} spare flops left out" if spare_flops else ""))
 
     # Routing layers
     faults = []

@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import re
+import subprocess
 import sys
 
 CHAINS = 16
@@ -131,14 +132,17 @@ def reach(netlist, net, inversions=0, seen=None):
     return reached
 
 
-def trace(netlist):
+def trace(netlist, spare_prefix=""):
     chains = []
     on_chain = {}
+    chain_nets = set()
     for index in range(CHAINS):
         chain = {"index": index, "flops": [], "inversions": 0, "fault": ""}
         net = f"scan_in[{index}]"
         while True:
-            reached = reach(netlist, net)
+            seen = set()
+            reached = reach(netlist, net, seen=seen)
+            chain_nets |= seen
             if not reached:
                 last = chain["flops"][-1] if chain["flops"] else net
                 chain["fault"] = f"nothing on the chain after {last}"
@@ -166,7 +170,28 @@ def trace(netlist):
             net = outputs[0]
         chains.append(chain)
     scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
-    return chains, sorted(scan_flops - set(on_chain))
+
+    # Spare flops stay off the chains and off scan_en
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    enable_nets = set()
+    queue = ["scan_en"]
+    while queue:
+        net = queue.pop()
+        if net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for instance, pin in netlist.connections.get(net, []):
+            master, pins = netlist.cells[instance]
+            if (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+                queue.extend(pins.get("Y", []))
+    spare_faults = []
+    for name in sorted(spares):
+        for pin in ("SI", "SE"):
+            for net in netlist.cells[name][1].get(pin, []):
+                if net in chain_nets or net in enable_nets:
+                    kind = "scan_en" if net in enable_nets else "chain"
+                    spare_faults.append(f"spare flop {name} has {pin} on the {kind} net {net}")
+    return chains, sorted(scan_flops - spares - set(on_chain)), spare_faults
 
 
 # Run-time copies of the kit's cell models
@@ -200,9 +225,20 @@ def stimulus(length, seed):
     return columns
 
 
+def spare_prefix(arguments):
+    if arguments.spare_prefix is not None:
+        return arguments.spare_prefix
+    run = subprocess.run(["tclsh"], input=f"source {arguments.settings}\nputs $spare_prefix\n",
+                         capture_output=True, text=True)
+    if run.returncode:
+        raise ValueError(f"no spare prefix from {arguments.settings}: {run.stderr.strip()}")
+    return run.stdout.strip()
+
+
 def prepare(arguments):
     netlist = Netlist(arguments.netlist)
-    chains, off_chain = trace(netlist)
+    prefix = spare_prefix(arguments)
+    chains, off_chain, spare_faults = trace(netlist, prefix)
     out = arguments.out
     os.makedirs(out, exist_ok=True)
 
@@ -224,6 +260,8 @@ def prepare(arguments):
                         f"{flops[0] if flops else '-'}\t{flops[-1] if flops else '-'}\t{chain['fault'] or '-'}\n")
     with open(os.path.join(out, "off_chain.txt"), "w") as listing:
         listing.writelines(name + "\n" for name in off_chain)
+    with open(os.path.join(out, "spare_faults.txt"), "w") as listing:
+        listing.writelines(fault + "\n" for fault in spare_faults)
 
     copies = model_copies(os.path.join(out, "cells"))
     with open(os.path.join(out, "files.f"), "w") as files:
@@ -235,6 +273,10 @@ def prepare(arguments):
         print(f"chain {chain['index']:2d}: {len(chain['flops']):4d} flops, "
               f"{chain['inversions']:4d} inversions, {state}")
     print(f"{len(off_chain)} scan flops on no chain")
+    spares = sum(1 for name, (master, _) in netlist.cells.items()
+                 if prefix and SCAN_FLOP.match(master) and name.startswith(prefix))
+    if spares:
+        print(f"{spares} spare flops left out, {len(spare_faults)} of them on a chain or scan_en net")
     print(f"stimulus: {len(columns[0])} cycles")
 
 
@@ -333,6 +375,10 @@ def judge(arguments):
     if off_chain:
         print(f"FAIL {len(off_chain)} scan flops on no chain, the first {off_chain[0]}")
         faults += 1
+    spare_faults = [line.strip() for line in open(os.path.join(out, "spare_faults.txt")) if line.strip()]
+    for fault in spare_faults:
+        print(f"FAIL {fault}")
+    faults += len(spare_faults)
     print(f"FIGURE scan_chains_ok {passed}")
     print(f"FIGURE scan_chain_longest {longest}")
     print(f"FIGURE scan_shift_cycles {cycles}")
@@ -347,8 +393,16 @@ def judge(arguments):
 # SE is tied low takes its functional input while the chain shifts
 def break_chain(arguments):
     netlist = Netlist(arguments.netlist)
-    chains, _ = trace(netlist)
-    victim = chains[arguments.chain]["flops"][arguments.position]
+    chains, _, _ = trace(netlist)
+    if arguments.fault == "spare":
+        prefix = spare_prefix(arguments)
+        spares = sorted(name for name, (master, _) in netlist.cells.items()
+                        if prefix and SCAN_FLOP.match(master) and name.startswith(prefix))
+        if not spares:
+            raise ValueError(f"no spare flop in {arguments.netlist}")
+        victim = spares[0]
+    else:
+        victim = chains[arguments.chain]["flops"][arguments.position]
     with open(arguments.netlist) as source:
         text = source.read()
     name = victim if re.fullmatch(r"[A-Za-z_]\w*", victim) else "\\" + victim
@@ -360,13 +414,18 @@ def break_chain(arguments):
         text = text[:found.start(1)] + pins + text[found.end(1):]
         text = re.sub(r"\n( +)wire ", r"\n\1wire scan_cut;\n\1wire ", text, count=1)
         change = "SI left undriven"
+    elif arguments.fault == "spare":
+        pins = re.sub(r"\.SE\((.*?)\)", ".SE(scan_en)", found.group(1), count=1)
+        text = text[:found.start(1)] + pins + text[found.end(1):]
+        change = "SE on scan_en"
     else:
         pins = re.sub(r"\.SE\((.*?)\)", ".SE(1'b0)", found.group(1), count=1)
         text = text[:found.start(1)] + pins + text[found.end(1):]
         change = "SE tied low"
     with open(arguments.out, "w") as copy:
         copy.write(text)
-    print(f"{arguments.fault}: {victim}, flop {arguments.position} of chain {arguments.chain}, {change}")
+    where = "a spare flop" if arguments.fault == "spare" else f"flop {arguments.position} of chain {arguments.chain}"
+    print(f"{arguments.fault}: {victim}, {where}, {change}")
 
 
 def main():
@@ -377,11 +436,15 @@ def main():
     step.add_argument("--out", required=True)
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--record-macro", default="fakeram_256x64")
+    step.add_argument("--settings", default="flow/settings.tcl")
+    step.add_argument("--spare-prefix", help="name prefix of the spare flops, by default the settings' own")
     step = steps.add_parser("judge")
     step.add_argument("--out", required=True)
     step.add_argument("--log", required=True)
     step = steps.add_parser("break")
-    step.add_argument("--fault", choices=["cut", "functional"], default="cut")
+    step.add_argument("--fault", choices=["cut", "functional", "spare"], default="cut")
+    step.add_argument("--settings", default="flow/settings.tcl")
+    step.add_argument("--spare-prefix", help="name prefix of the spare flops, by default the settings' own")
     step.add_argument("--netlist", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--chain", type=int, default=5)

@@ -84,6 +84,8 @@ w128-checks: w128-final
 	$(w128_make) scan-check SCAN_NETLIST=build/flow/final.v
 	$(w128_make) scan-table
 	cp $(W128_TREE)/doc/scan.inc.rst doc/scan-2.0.inc.rst
+	$(w128_make) spare-check spare-scan-bad spare-table
+	cp $(W128_TREE)/doc/spares.inc.rst doc/spares-2.0.inc.rst
 
 # Hand-off views of the derivative, with the check of the timing abstract; the picture and
 # the latency table join the documents beside those of the earlier releases
@@ -93,8 +95,18 @@ w128-views: w128-final
 	cp $(W128_TREE)/doc/latency.inc.rst doc/latency-2.0.inc.rst
 	cmp $(W128_TREE)/doc/pins.inc.rst doc/pins.inc.rst
 
-# The frozen table compares the derivative with release 1.0's final layout
-w128-signoff: w128-checks w128-views $(FLOW_DIR)/final.def
+# The frozen table compares the derivative with release 1.0's final layout. The sign-off
+# reads that layout with the derivative's macro views, which lack the 256x64 that its
+# cells name, so the start is release 1.0's final DEF without its cells and nets: the die,
+# rows, tracks and pins that the table keeps.
+W128_START := $(W128_DIR)/release-1.0-outline.def
+$(W128_START): $(FLOW_DIR)/final.def
+	mkdir -p $(dir $@)
+	awk '$$1 ~ /^(COMPONENTS|NETS|SPECIALNETS)$$/ { skip = $$1; next } \
+		skip != "" { if ($$1 == "END" && $$2 == skip) skip = ""; next } { print }' $< > $@
+	grep -q '^PINS ' $@
+
+w128-signoff: w128-checks w128-views $(W128_START)
 	signoff run $(W128_CONFIG) $(SIGNOFF_FLAGS)
 	$(w128_make) worst-paths SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/ozona_trg_w128/parasitics
 

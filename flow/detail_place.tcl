@@ -2,6 +2,11 @@
 source flow/stage.tcl
 open_stage 8_stitch
 
+# Spare flops, made after stitching so that no chain takes them
+if {[llength $spare_group]} {
+    source flow/spare_flops.tcl
+}
+
 set_routing_layers -signal $signal_layers
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

@@ -55,9 +55,9 @@ $(eval $(call layout_stage,3_macros,macros,$(FLOW_DIR)/2_pins.odb))
 $(eval $(call layout_stage,4_taps,taps,$(FLOW_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_power,power,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,$(FLOW_DIR)/5_power.odb))
-$(eval $(call layout_stage,7_global,global_place,$(FLOW_DIR)/6_scan.odb))
+$(eval $(call layout_stage,7_global,global_place,$(FLOW_DIR)/6_scan.odb flow/spare_gates.tcl))
 $(eval $(call layout_stage,8_stitch,scan_stitch,$(FLOW_DIR)/7_global.odb))
-$(eval $(call layout_stage,9_place,detail_place,$(FLOW_DIR)/8_stitch.odb))
+$(eval $(call layout_stage,9_place,detail_place,$(FLOW_DIR)/8_stitch.odb flow/spare_flops.tcl))
 
 floorplan: $(FLOW_DIR)/5_power.odb
 

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import re
+import subprocess
 import sys
 
 import klayout.db as db
@@ -47,6 +48,9 @@ STRAP_LAYERS = ("M8", "M9")
 TRUNK_NETS = re.compile(r"^(?!clknet_leaf_)")
 BACKGROUND = "#0d1117"
 LEGEND_WIDTH = 90.0
+SPARE_COLOUR = "#ffffff"
+# Margin of the outline drawn round each group of spare cells, in um
+SPARE_MARGIN = 1.2
 
 
 def unit_of(name):
@@ -190,6 +194,13 @@ def read_def(path):
     return design
 
 
+def spare_prefix(settings):
+    run = subprocess.run(["tclsh"], input=f"source {settings}\nputs $spare_prefix\n", capture_output=True, text=True)
+    if run.returncode:
+        sys.exit(f"picture: no spare prefix from {settings}: {run.stderr.strip()}")
+    return run.stdout.strip()
+
+
 def assign_units(cells, nets, outputs):
     """Seed the units by name. Each other gate then takes the unit that most of its
     loads belong to, one logic level further back from the registers in every pass,
@@ -229,7 +240,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=620)
+    parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
+    prefix = spare_prefix(args.settings)
 
     sizes, classes, outputs = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -265,12 +278,16 @@ def main():
 
     # Macros and standard cells
     drawn = collections.Counter()
+    spares = db.Region()
     for name, (macro, x, y, orient) in cells.items():
         width, height = sizes[macro]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
-        if classes.get(macro) == "BLOCK":
+        if prefix and name.startswith(prefix):
+            spares.insert(box)
+            drawn["spare cells"] += 1
+        elif classes.get(macro) == "BLOCK":
             macro_shapes.insert(box)
         else:
             unit_shapes.get(unit[name], other_shapes).insert(box)
@@ -300,6 +317,11 @@ def main():
     for width, points in design["trunks"]:
         trunk_shapes.insert(db.Path([db.Point(*point) for point in points], round(0.2 * dbu)))
 
+    # Spare cells, filled, and an outline round each group
+    if not spares.is_empty():
+        layer(SPARE_COLOUR).insert(spares)
+        layer(SPARE_COLOUR, 1).insert(spares.sized(round(SPARE_MARGIN * dbu)).merged())
+
     # Legend east of the die. The view marks each text origin with a dot in the frame
     # colour of its layer, so the text layer has the background's colour.
     swatch = round(4.5 * dbu)
@@ -307,6 +329,8 @@ def main():
     rows = [(UNITS[key], 0, key) for key in UNITS]
     rows += [(macro_colour, 0, "SRAM macros"), ("#6b7280", 3, "M8, M9 power straps"),
              ("#e5e7eb", 0, "clock trunks"), ("#e5e7eb", 0, "pins, coloured by unit")]
+    if not spares.is_empty():
+        rows.append((SPARE_COLOUR, 1, "spare cell groups"))
     text_shapes = layer(BACKGROUND)
     for index, (colour, pattern, label) in enumerate(rows):
         top_edge = die.top - round((1.5 + 9.0 * index) * dbu)
@@ -334,6 +358,8 @@ def main():
         properties.fill_color = int(colour[1:], 16)
         properties.frame_color = int(colour[1:], 16)
         properties.dither_pattern = pattern
+        if pattern == 1:
+            properties.width = 2
         view.insert_layer(view.end_layers(), properties)
 
     margin = round(4 * dbu)
@@ -345,7 +371,7 @@ def main():
 
     print(f"picture: {args.out}, {args.width} x {height} pixels")
     print(f"units of cells: {counts['name']} by name, {counts['loads']} by loads, {counts['drivers']} by drivers")
-    for label in list(UNITS) + ["other"]:
+    for label in list(UNITS) + ["other"] + (["spare cells"] if drawn["spare cells"] else []):
         print(f"{drawn[label]:7d}  {label}")
 
 
