@@ -441,3 +441,99 @@ now states it. The other rows changed the plan's budgets and wording.
        gets ``+period_ns=0.8``. The latency runs pass only at exactly 13
        cycles. The caps are measured by the project's clock tree check.
      - ``make grade-bench`` and ``make grade-checks``.
+
+Review of the 256x128 derivative
+--------------------------------
+
+The plan of release 2.0 (the implementation plan's section on the derivative)
+was reviewed against the requirements, the derivative's limits and the kit's
+views alone, by a reviewer who had not read the RTL, the scripts or the rest
+of the plan. The reviewer recomputed the SRAM path budgets, the pin access,
+the clock caps, the power figures and the spare-cell counts, and found them
+right except where a row below says otherwise. D3 and D4 do not arise in the
+design, but the plan now says why. The other rows changed the spare cells, the
+budgets or the wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - D1
+     - The plan allowed 30 ps of wire for a metal-only change on a clk_samp
+       path, but the tightest clk_samp class had +18.3 ps in grade-2. The
+       outbound leg is driven by the existing cell, which a metal change
+       cannot resize: behind an x1 driver a change 24 um from its group costs
+       about 44 ps before the spare gate's own delay.
+     - moderate
+     - The spares are LVT, which the limits leave free (28 ps and 5.1 ps per
+       fF for a NAND2x1 at SS, against 35 ps and 6.4 ps for RVT). The plan
+       now derives the slack a change needs, outbound leg included (about 85
+       ps at 21.6 um), and states that a change on the sample bus input
+       registers cannot be metal-only. A half pitch over the clk_samp logic
+       was not adopted: it would quadruple those groups to save about 15 ps.
+     - ``make spare-check`` (largest distance on the final layout) and the
+       derivative's worst paths by class.
+   * - D2
+     - Two tie cells for a group's 66 tied inputs give 33 loads each, over
+       the repair's fan-out limit of 32, and the tie nets are kept from the
+       repair.
+     - moderate
+     - Each group takes as many tie cells as the fan-out limit asks for: two
+       for the 50 gate inputs and one for the flops' 16 pins, at most 25
+       loads each. The sign-off sets no fan-out limit, so this is the flow's
+       own bound.
+     - ``make spare-check`` (each tie net reaches its own group only) and
+       the sign-off's electrical check.
+   * - D3
+     - The limits file gives clk_samp 941.18 ps and an hclk crossing bound of
+       3.76 ns, one clk_qtr period of release 1.0, so a 3.5 ns crossing would
+       pass at the grade's clocks.
+     - moderate (as reported)
+     - Does not arise: the derivative's constraints set clk_samp to 800 ps
+       and bound the hclk crossings and the reset inputs by 3.2 ns, one
+       clk_qtr period of the grade, and the design description gives 0.8 ns.
+       The plan now says where the period and the bound come from.
+     - Sign-off ``sdc``, ``exceptions`` and ``goals`` (period_ns at most
+       0.8).
+   * - D4
+     - 20 GS/s at 4.25 samples per UI gives at most 4.706 Gsym/s, so the
+       bench's 4.8864 Gsym/s cannot be right.
+     - minor (as reported)
+     - Does not arise: the workload sends its line at 4.0 samples per UI, 6%
+       faster than the specification's rate, and the figure counts symbols
+       over the span from each trio's first to its last. The goal stays the
+       specification's rate at 20 GS/s. The plan now says so.
+     - ``make w128-bench`` (FIGURE decoded_gsym_s).
+   * - D5
+     - The wire rows of the SRAM budget leave out the SRAM's 5 fF input pins:
+       the 160 um route to bank 1 costs about 202 ps and its slew passes the
+       view's 227 ps limit unbuffered. The east pins' row leaves the launch
+       clock's insertion unstated.
+     - minor
+     - Rows corrected: 210 ps and two buffers on the long route, 40 ps on the
+       deskew write. The east pins' output delay counts from the mean arrival
+       at the port registers, so the insertion is in the row's reference; the
+       plan now says so.
+     - Sign-off setup and slew at SS, and the worst SRAM paths of the final
+       layout.
+   * - D6
+     - A spare flop with its clock pin on a tie net is never reached by the
+       tree builder, so leaving it free of dont_touch only lets a later stage
+       resize or remove it.
+     - minor
+     - Not adopted: the tree builder stops on any dont_touch flop (ODB-0370),
+       whatever its clock pin holds. The spare check fails on a spare flop
+       that is missing, resized or moved.
+     - ``make spare-check`` on the final layout.
+   * - D7
+     - The rule for clocking a spare flop names the domain's insertion and
+       spread caps but not the spread at crossing pairs: a spare 24 um away
+       adds about 13 ps to every sink of its leaf.
+     - minor
+     - Added to the rule; the clock tree check reports both.
+     - ``make clock-tree`` after any such change.

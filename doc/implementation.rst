@@ -430,3 +430,274 @@ sink and crossing pair are measured on the routed database by the project's
 clock tree check (``make grade-checks``).
 The sign-off must pass in func and shift, with setup at SS and 5% OCV and
 hold at SS and FF, inside the frozen outline and the clock caps.
+
+Release 2.0: the decode table in 256x128 SRAMs
+----------------------------------------------
+
+Release 2.0 is a derivative of the 1.25 GHz grade in which each bank of the
+decode table is one fakeram_256x128 instead of a low and a high
+fakeram_256x64, and which carries spare cells for metal-only changes. At the
+ports and registers it is release 1.1, cycle for cycle, at the grade's clocks.
+ID reads 0x4F5A0101, a record moves in every clk_qtr cycle while rec_ready is
+high, and AHB table reads take the same wait states. The locked top-level
+testbench passes unchanged on its RTL at ``+period_ns=0.8`` (``make
+w128-bench``), with 4.8864 Gsym/s decoded, no lost packet and no stream gap in
+46,649 cycles. The workload sends its line at 4.0 samples per UI, 6% faster
+than the specification's 4.25, so the slowest trio decodes more than the 4.70
+Gsym/s that 20 GS/s gives at 4.25 samples.
+
+The change is one patch on release 1.1's RTL (``derivative/rtl.patch``).
+``ozona_record_ram`` becomes 128 bits wide around a fakeram_256x128, and
+``ozona_records`` instantiates ``u_bank0`` and ``u_bank1`` in place of the
+four halves (``u_records.u_bank0.u_ram``, ``u_records.u_bank1.u_ram``). In
+release 1.1 the halves of a bank always shared enable, write, address and
+clock, so one 128-bit macro per bank is equal in every cycle, and the writer
+and reader pipelines are untouched. Five macros remain, the three deskew
+register files (fakeregfile_128x64, 8.36 x 33.6 um) and two 256x128. The RTL
+of releases 1.0 and 1.1 and the grade's files stay as they are. The derivative
+is built in its own copy (``build/w128/tree``) by
+``derivative/derivative.mk``, with the record macro and its count as settings.
+
+The kit's 256x128 is 16.72 x 84 um, with the 256x64's pins and a 128-bit word,
+267 signal pins on M4 on its west edge at 0.288 um pitch. Its one typical view
+has the 256x64's flat tables and twice its area (1,375.9 um2). Clock to output
+is 218 ps for any slew and any load from 5 to 500 fF, and every input has 50
+ps of setup and of hold.
+
+Record columns
+~~~~~~~~~~~~~~
+
+The outline, die, pins and pin order are release 1.0's. The macro script puts
+each record SRAM where a release 1.0 record column stood, against the north
+edge, R0 with its pins west. Bank 0 is at x 77.760, y 77.760 (west column) and
+bank 1 at x 112.752, y 77.760 (east column, flush with the core's east edge),
+both with tops at 161.76 um. A release 1.0 column was two 256x64 stacked, 2 x
+42 um, so the footprint is the same. The channel is 18.27 um
+(``macro_channel`` on the 0.432 um grid), the halo 2.16 by 1.08 um, and the
+deskew column is unchanged (x 50.976, y 10.8, 64.8, 116.64).
+
+The same place serves because the data flow is the same. The record builder
+(clk_qtr, centre-east) writes both banks from one 128-bit bus, and the reader
+streams to the east pins (from 0.04 to 0.42 of the east edge, below the
+macros) and answers AHB table reads from the north edge. What changes is the
+order of pins along a column. Release 1.0 had two 42 um stacks, each with read
+data, write data, address, controls and clock. A 256x128 has rd_out in its
+lowest 36.6 um (77.8 to 114.4 um on the die), wd_in from 117.0 to 153.6 um,
+and addr_in, we_in, ce_in and clk in its top 5.6 um. All read data now leave
+from the lower half of the column, nearest the reader, and the farthest read
+pin is 36.6 um above the column foot instead of 60.2 um. Address and enables
+reach one pin per bank at the north end instead of two pins 42 um apart, as
+far as release 1.0's upper macro but with half the load.
+
+The east column's pins face the channel, so the last drivers of its 138
+inputs, their hold buffers and the first gates on its read data must sit in
+the channel's 13.95 um of rows. The west column's pins face the centre-east
+logic, across 14.1 um of rows from the deskew halo. 267 pins on 84 um is 3.2
+per um, near release 1.0's 3.3 (278 pins). At the kit's M4 pitch of 0.048 um
+the edge has 1,750 tracks, and the pins take one in six (15%). Each leaves
+west on its own track through the halo, which is 45 M5 tracks wide.
+
+The typical view serves at FF too, so the inputs need 50 ps of hold there, a
+known trap of the kit. With 8 ps of uncertainty and the repair's 10 ps margin,
+data must arrive 68 ps after the SRAM's clock. A scan flop (SDFHx1) gives
+about 36 ps from clock to QN at FF and a BUFx2 about 15 ps, so an input fed
+straight from a register needs two or three buffers, and four or five where
+the SRAM's clock copy lands 20 to 30 ps late. At five per input a bank takes
+690 BUFx2, 50.3 um2, about 4% of the rows along its pin edge, and the halo
+stays free for the pin wires.
+
+Power and clocks
+~~~~~~~~~~~~~~~~
+
+The grid (``flow/power.tcl``) finds the macros by query. Over each 256x128 it
+lays about eight pairs of M5 straps at 2.16 um pitch across the macro's 219 M4
+supply stripes and joins them to the core's M6 straps at 5.4 um, which run on
+over the macro, as do M7 and the M8 and M9 straps at 21.6 um. The core's M5
+straps stop at the grid halo of 1.08 by 0.54 um, half the row halo, so they
+still reach the rails beside a macro. Over a column this is the grid of two
+stacked 256x64.
+
+The locked limits take 4.0 mW per register file and 6.0 mW per 256x128, twice
+the specification's single-port figure because each access moves twice the
+bits. That is 3 x 4 + 2 x 6 = 24 mW, as release 1.0's 3 x 4 + 4 x 3, in the
+same columns. The other 11.9 mW of the grade's 35.9 mW of SRAM power matches
+the views' pin energies, and the ten clock pins alone give 10.9 mW at 1.345 pJ
+a transition. Two fewer record clock pins take about 1.7 mW off, so we
+estimate 52 mW at TT and a drop near the grade's 1.98%. Both figures rest on
+the 6.0 mW assumption, and 3 mW for each 256x128 would take 6 mW off.
+
+The SRAM clock pins are taken off before the trees are built and hung
+afterwards on a copy of the nearest leaf buffer of their register tree
+(``flow/cts.tcl``, ``sram_clock_pins``). Two record SRAMs on clk_qtr leave
+eight such pins instead of ten. The tree builder never sees them, so the tree
+is built as for the grade, with two fewer copies to balance. The caps (350 ps
+on clk_samp and 420 ps on the divided clocks at every sink, SRAM pins
+included, and 80 ps of spread) are the grade's, which had 329.4 ps, 357.5 and
+365.6 ps, and 51.9 ps.
+
+SRAM path budgets
+~~~~~~~~~~~~~~~~~
+
+The method and the locked uncertainties are the grade's (28.24, 56.48 and
+112.95 ps, hold 8 ps). The SRAM figures carry the 10% derate that
+``constraints/w128`` gives the 256x128 too (240 ps clock to output, 55 ps
+setup). Wire is allowed for the longest route of each class with the flow's
+signal wire (below) and an x2 driver, and a read route adds only its own RC,
+because the view's delay does not depend on load.
+
+============================================== ==================================== =========
+Path                                           Derivation                           Left (ps)
+============================================== ==================================== =========
+Record SRAM inputs (clk_qtr), 160 um from the  3,200 - 112.95 - 55 - 210 wire       2,822.1
+south-east registers to bank 1's ce_in         and two buffers
+Record SRAM read to the skid and table         3,200 - 112.95 - 240 - 30 wire       2,817.1
+registers (clk_qtr), 100 um from bank 0
+Skid registers to the east pins (clk_qtr)      3,200 - 1,900 - 112.95               1,187.1
+Deskew SRAM write (clk_half), 30 um            1,600 - 56.48 - 55 - 40 wire         1,448.5
+Deskew SRAM read to the lane merge (clk_qtr)   3,200 - 112.95 - 240 - 20 wire       2,827.1
+SRAM inputs, hold at FF                        50 + 8 + 10 margin after the clock   68 needed
+============================================== ==================================== =========
+
+The wire rows include each SRAM input's 5 fF, and the 160 um route needs two
+buffers to keep its slew under the view's 227 ps. The east pins' output delay
+counts from the mean clock arrival at the port registers, so the tree's
+insertion is already in that row's reference. Spread and clock derate (at
+most 80 ps and about 35 ps) come off every row. The record paths hold a few gates of choice and decode, so with 200 ps of
+logic, and an 80 ps launching flop on the inputs, each keeps about 2.5 ns at
+SS in this estimate. In grade-2 no path from an SRAM output had less than
++1,300.1 ps, and the skid to the east pins +590.0 ps. The clk_samp classes
+touch no SRAM, keep the grade's budgets and stay the tightest (+18.3 ps in
+grade-2).
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in groups of LVT cells, which the limits leave free, so the SLVT
+share (0.91% in grade-2, limit 28%) is not raised and a metal change gets the
+faster gate (an LVT NAND2x1 takes about 28 ps and 5.1 ps per fF at SS, against
+35 ps and 6.4 ps for RVT). A change that adds state, as release 1.1's overflow bit
+did, needs flops, and SDFHx1, the chains' flop, works as a plain one with SE
+low. An AO22x1 and an inverter make the 2:1 multiplexer that the kit lacks.
+
+================================ ===== =================
+Cell                             Count Area each (um2)
+================================ ===== =================
+INVx2                            4     0.0583
+BUFx2                            2     0.0729
+NAND2x1, NOR2x1                  4, 4  0.0875
+AOI22x1, OAI22x1                 2, 2  0.1458
+XOR2x1                           2     0.1750
+AO22x1                           2     0.1312
+SDFHx1                           4     0.3645
+TIELOx1                          3     0.0437
+Group                            29    3.86 in all
+================================ ===== =================
+
+A change takes a net to a spare and back, so a group within d um (Manhattan)
+adds at most 2d of wire, and the outbound leg is driven by the cell already
+there, which a metal change cannot resize. The flow's signal wire
+(``set_wire_rc -signal`` in the kit's ``setRC.tcl``) is 0.0323 kOhm and 0.173
+fF per um, and at SS an x2 output adds about 3.2 ps per fF, an x1 output 6.4
+ps. A square grid of pitch 21.6 um (the M8 and M9 strap pitch) puts every
+point within 10.8 um of a grid point in x and in y, so within 21.6 um. At that
+distance the outbound leg (3.7 fF of wire and the spare's pin) costs about 28
+ps behind an x1 driver, the LVT gate about 28 ps, and the way back through the
+group's BUFx2 about 30 ps, so a change costs about 85 ps; at 10.5 um, the
+average distance, about 55 ps. A metal-only change on a clk_samp path needs
+that much slack. Most clk_samp endpoints have it, but the tightest, the sample
+bus input registers (+18.3 ps in grade-2), have less than any spare gate's own
+delay, so no spacing would make a change there metal-only, and such a change
+takes a full mask set. A half pitch over the clk_samp logic would have
+quadrupled its groups to save about 15 ps, so the pitch is the same
+everywhere.
+
+The grid has six columns and eight rows centred on the core, at x = 11.88 +
+21.6 i and y = 6.48 + 21.6 j um on the die. Twelve points fall on a macro or
+its halo. The four over bank 1 are dropped, because no rows lie east of it and
+the groups in the channel serve its pin edge. The four over bank 0 and the
+four over the deskew column move to the nearest rows, just west of each halo.
+On the floorplan that leaves every row within 24.2 um of a group (east of trio
+1's register file), 10.5 um on average, and a 48.4 um detour costs about 29 ps
+at x2. The largest distance from a standard cell to its nearest group on the
+final layout is measured in the run record.
+
+================================= ========================================== ===========
+Figure                            Derivation                                 Value
+================================= ========================================== ===========
+Groups                            6 x 8 grid points, less 4 over bank 1      44
+Spare cells, of them flops        44 x 29, 44 x 4                            1,276, 176
+Spare area                        44 x 3.86 um2                              170.0 um2
+Standard cells of grade-2         64.0% of 20,370.0 um2, less 3,651.6 um2    9,385.2 um2
+                                  of macros (the same in release 2.0)
+Share of standard-cell area       170.0 / 9,385.2                            1.8%
+Share of cells                    1,276 / 62,670                             2.0%
+Utilisation added                 170.0 / 20,370.0                           0.8 points
+================================= ========================================== ===========
+
+Every spare is named under ``spare_``. A script places the spare gates and tie
+cells as FIXED and dont_touch instances before global placement, one group per
+grid point, with sites found by query. Inputs are tied low through the group's
+tie cells so that a metal change can lift them, and outputs are open. A group's
+50 gate inputs share two tie cells and its flops' 16 tied pins a third, at
+most 25 loads each, inside the repair's fan-out limit of 32. The tie cells
+and their nets are dont_touch, so the repair leaves them as they are. The
+spare flops are made after the chains are stitched and before detailed
+placement, FIXED in slots reserved next to their group, because the stitch
+takes every scan flop it finds and would clock an unclocked one on clk_samp.
+Their D, SI, SE and CLK are tied off, and they stay out of the chains and the
+clock tree. They are not dont_touch, since the tree builder stops on a
+dont_touch flop (ODB-0370) whatever its clock pin holds. The spare check fails
+on a spare flop that a later stage resized, moved or removed. No functional
+net touches a spare.
+
+A metal-only change reaches a clock, a reset and a scan chain as follows.
+
+- For a clock, the flop's CLK tie is cut and the pin joins a nearby leaf net
+  of its domain's tree, never a trunk, and only within the domain's insertion
+  and spread caps and the spread at every crossing pair that the domain
+  joins. The clock tree check, which reports both, is then run again.
+- ASAP7 scan flops have no asynchronous reset, so a reset is made synchronous
+  by a spare gate on D from the domain's synchronized reset, ``rst_samp``,
+  ``rst_half``, ``rst_qtr`` or ``rst_hclk`` (``u_rst_samp`` and its siblings
+  in ``rtl/ozona_trg.sv``, active high). A NOR2x1 of the reset and the
+  inverted data loads 0, for example, since the clocks run through ``rst_n``.
+  The gate joins the reset net after its nearest buffer, not at the
+  synchronizer's flop, where release 1.1's patch cost a path 63 ps.
+- To join a scan chain, one link (QN of a chain flop to SI of the next) is
+  broken and the spare flop put in, with SE on the scan_en tree and its clock
+  in the chain's domain. A spare inverter after its QN keeps the chain's
+  inversion count. The scan shift check and the chain table are then run
+  again.
+
+``checks/spare_cells.py`` (``make spare-check``) lists the spares by type and
+region from the final DEF and netlist, and fails when one is missing, has
+moved or is connected to a functional net, or when a spare flop sits on a
+chain, scan_en or clock net. It also reports the largest distance from a
+standard cell to its nearest group. The floorplan and scan checks leave the
+spare flops out of the chains and still fail on any other scan flop outside
+one.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ozona_trg_w128.toml`` includes the derivative's locked limits
+(release 1.0's, with the SRAM power above) and adds these goals:
+
+================================ ================================= ==========
+Goal                             Derivation                        Bound
+================================ ================================= ==========
+period_ns                        clk_samp at 1.25 GHz              <= 0.8
+bench_decoded_gsym_s             20 GS/s over 4.25 samples per UI  >= 4.70
+bench_stream_gap_cycles          one record per clk_qtr cycle      0
+                                 while rec_ready is high
+================================ ================================= ==========
+
+The limits allow no lost packet. The testbench's latency, skew and header runs
+pass only with the trigger 13 clk_qtr cycles (41.6 ns) after the aligned
+cycle. The ``[frozen]`` table holds ports, pins, pin order and outline to
+release 1.0's final layout, and the sign-off must pass in func and shift, with
+setup at SS and 5% OCV and hold at SS and FF. The period comes from the design
+description and the derivative's constraints (``constraints/w128``), which set
+clk_samp to 800 ps and bound the hclk crossings and the reset inputs by one
+clk_qtr period of the grade, 3.2 ns, inside the limits' 3.76 ns. The sign-off
+times both modes at those clocks.
