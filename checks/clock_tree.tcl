@@ -25,6 +25,10 @@ foreach pin [get_pins -hierarchical -filter "direction == input && is_clock == 1
         error "[get_full_name $pin] is a clock pin of neither a register, an SRAM nor a clock gate"
     }
     set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    # A spare flop's clock pin is tied off until a metal change clocks it
+    if {$kind eq "register" && $clocks eq {} && [string match $::spare_prefix* [$inst getName]]} {
+        continue
+    }
     set port [lindex [split [get_full_name $pin] /] end]
     puts $sinks [join [list [$inst getName] $port [[$inst getMaster] getName] [join $clocks ,] \
         [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $kind] \t]

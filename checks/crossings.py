@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--multicycles", required=True, help="multicycle paths with their enables")
     parser.add_argument("--config", required=True, help="sign-off configuration with the [[crossing]] entries")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     setup = read_pairs(args.slow, "max")
@@ -241,7 +242,14 @@ def main():
             if ports:
                 lines.append(f"note untimed ports: {' '.join(ports)}")
         else:
-            unclocked.append(f"{title}: {' '.join(names[:4])}")
+            # Spare flops keep their clock pins tied off until a metal change clocks them
+            spares = [name for name in names
+                      if "unclocked" in title and name.startswith(args.spare_prefix) and name.endswith("/CLK")]
+            if spares:
+                lines.append(f"note {len(spares)} spare flops with their clock pins tied off, first {spares[0]}")
+            names = [name for name in names if name not in spares]
+            if names:
+                unclocked.append(f"{title}: {' '.join(names[:4])}")
     for problem in unclocked:
         failed += 1
         lines.append(f"FAIL constraints: {problem}")

@@ -63,9 +63,15 @@ foreach pin $clock_pins {
         set kind macro
     } else {
         set kind register
-        incr registers
     }
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    # A spare flop's clock pin is tied off until a metal change clocks it
+    if {$kind eq "register" && ![llength $clocks] && [string match $::spare_prefix* $name]} {
+        continue
+    }
+    if {$kind eq "register"} {
+        incr registers
+    }
     if {![llength $clocks]} {
         set clocks none
     }
