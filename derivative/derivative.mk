@@ -96,15 +96,18 @@ w128-views: w128-final
 	cmp $(W128_TREE)/doc/pins.inc.rst doc/pins.inc.rst
 
 # The frozen table compares the derivative with release 1.0's final layout. The sign-off
-# reads that layout with the derivative's macro views, which lack the 256x64 that its
-# cells name, so the start is release 1.0's final DEF without its cells and nets: the die,
-# rows, tracks and pins that the table keeps.
-W128_START := $(W128_DIR)/release-1.0-outline.def
+# reads that layout with the derivative's macro views, which lack the 256x64, so the start
+# is release 1.0's final DEF without its four record SRAMs and their pin connections. The
+# ports, pins, pin order and outline that the table keeps are untouched.
+W128_START := $(W128_DIR)/release-1.0-start.def
 $(W128_START): $(FLOW_DIR)/final.def
 	mkdir -p $(dir $@)
-	awk '$$1 ~ /^(COMPONENTS|NETS|SPECIALNETS)$$/ { skip = $$1; next } \
-		skip != "" { if ($$1 == "END" && $$2 == skip) skip = ""; next } { print }' $< > $@
-	grep -q '^PINS ' $@
+	awk 'NR == FNR { if ($$1 == "-" && $$3 == "fakeram_256x64") { removed++; names[$$2] = 1 } next } \
+		$$1 == "COMPONENTS" && $$3 == ";" { $$2 -= removed } \
+		$$1 == "-" && $$3 == "fakeram_256x64" { next } \
+		{ for (name in names) { gsub(" \\( " name " [^ )]+ \\)", "") } print }' $< $< > $@
+	test $$(grep -c 'fakeram_256x64' $@) = 0
+	grep -q '^END COMPONENTS' $@
 
 w128-signoff: w128-checks w128-views $(W128_START)
 	signoff run $(W128_CONFIG) $(SIGNOFF_FLAGS)

@@ -50,3 +50,20 @@ ozona_trg_eco,setup_slack_ns,0.130394
 ozona_trg_eco,synth_cells,55282
 ozona_trg_eco,timed_endpoints,60203
 ozona_trg_eco,wire_length_um,444840
+ozona_trg_w128,bench_cycles,46649
+ozona_trg_w128,bench_decoded_gsym_s,4.8864
+ozona_trg_w128,bench_lost_packets,0
+ozona_trg_w128,bench_stream_gap_cycles,0
+ozona_trg_w128,cell_area_um2,9468.09
+ozona_trg_w128,core_area_um2,20370
+ozona_trg_w128,die_area_um2,21629.7
+ozona_trg_w128,excepted_endpoints,190
+ozona_trg_w128,exceptions,9
+ozona_trg_w128,hold_slack_ns,0.009725
+ozona_trg_w128,max_delays_ns,3.2
+ozona_trg_w128,period_ns,0.8
+ozona_trg_w128,power_mw,51.9937
+ozona_trg_w128,setup_slack_ns,0.013708
+ozona_trg_w128,synth_cells,55065
+ozona_trg_w128,timed_endpoints,60172
+ozona_trg_w128,wire_length_um,433087

@@ -26,10 +26,10 @@ gds = "build/w128/tree/build/flow/final.gds"
 
 # Against release 1.0's final layout: the top level takes any release in the same place.
 # Placement, macros, spare cells and the clock tree are the derivative's own. The start is
-# that layout's DEF without cells and nets (derivative/derivative.mk), since the check
-# reads it with this configuration's macro views and release 1.0's cells name the 256x64.
+# that layout's DEF without its four 256x64 SRAMs (derivative/derivative.mk), since the
+# check reads it with this configuration's macro views, which lack the 256x64.
 [frozen]
-start = "build/w128/release-1.0-outline.def"
+start = "build/w128/release-1.0-start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Targets of the derivative, derived in doc/implementation.rst
