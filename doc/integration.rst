@@ -210,6 +210,60 @@ What changes for the top level:
 ``make grade-views`` builds the grade's hand-off set into
 ``build/grade/tree/build/views``, with the same views as above.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function and clocks with each bank of the decode
+table in one fakeram_256x128 instead of two fakeram_256x64, and with spare
+cells for metal-only changes. It was laid out anew, but its die, core, pins,
+pin shapes and pin order are release 1.0's, held by the sign-off's frozen
+table, and the pin table above is written again from its layout and is the
+same file. Nothing changes at the pins, and the port budgets and clocks are
+the grade's.
+
+What changes for the top level:
+
+- The chip's memory list has five macros in this block instead of seven:
+
+  ========================================== =================== ===============
+  Instance                                   Macro               Clocks
+  ========================================== =================== ===============
+  ``u_deskew.g_trio[0..2].u_ram.u_ram``      fakeregfile_128x64  clk_half, clk_qtr
+  ``u_records.u_bank0.u_ram``                fakeram_256x128     clk_qtr
+  ``u_records.u_bank1.u_ram``                fakeram_256x128     clk_qtr
+  ========================================== =================== ===============
+
+- The clock insertion delays are the derivative's own, and the top's tree
+  must be balanced to them:
+
+.. include:: latency-2.0.inc.rst
+
+- The scan chains are the derivative's own. They hold every flop that the
+  grade's chains hold, and none of the spare flops:
+
+.. include:: scan-2.0.inc.rst
+
+- Power at the workload and the static drop are given in the README. They
+  rest on the limits' assumption of 6.0 mW per 256x128, twice the
+  specification's single-port figure, and on typical-only SRAM views, so they
+  are estimates.
+- The block carries spare cells in groups on a 21.6 um lattice over its core,
+  named ``spare_<group>_<cell>_<n>``, where the group is the lattice column and
+  row (``c0r0`` in the south-west). Each group holds the gates, scan flops and
+  tie cells below, all LVT. Every input is tied low through the group's tie
+  nets (``spare_<group>_tie_<n>``), every output is open, the flops' clock
+  pins are tied too, and no spare is in a scan chain or a clock tree. A
+  metal-only change lifts an input off its tie net and wires the spare in;
+  the implementation plan says how a change reaches a clock, a reset or a
+  scan chain, and what slack a change on a clk_samp path needs. After such a
+  change the spare check, the clock tree check and the scan shift check are
+  run again.
+
+.. include:: spares-2.0.inc.rst
+
+``make w128-views`` builds the derivative's hand-off set into
+``build/w128/tree/build/views``, with the same views as above.
+
 Power and IR drop
 -----------------
 

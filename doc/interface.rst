@@ -12,7 +12,8 @@ Ports
 Port           Dir   Width  Clock     Use
 ============== ===== ====== ========= ==========================================
 clk_samp       in    1                sample clock, 1.0625 GHz (1.25 GHz in
-                                      release 1.2); scan clock in shift
+                                      releases 1.2 and 2.0); scan clock in
+                                      shift
 hclk           in    1                AHB clock, 200 MHz, asynchronous
 rst_n          in    1      async     acquisition reset, active low
 hresetn        in    1      async     AHB reset, active low

@@ -8,8 +8,11 @@ raises a trigger when a programmed header or payload pattern is seen. It also
 writes one 128-bit record per packet into a ping-pong decode table that is
 read over a record stream or over AHB. The block is built in ASAP7 at
 1.0625 GHz with two divided clock domains, and is implemented flat as the
-level ``ozona_trg``. Release 1.2 is the same design as a 1.25 GHz grade.
-Every figure here in clock cycles or samples holds for both grades, and a
+level ``ozona_trg``. Release 1.2 is the same design as a 1.25 GHz grade,
+and release 2.0 is that grade with each bank of the decode table in one
+memory of 128-bit words instead of two of 64, which nothing at the ports or
+registers shows. Every figure here in clock cycles or samples holds for both
+grades, and a
 rate in Gsym/s scales with the clock (4.0 Gsym/s at 1.0625 GHz is 4.70 at
 1.25 GHz).
 

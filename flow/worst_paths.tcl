@@ -59,17 +59,34 @@ if {$corner eq "SS" && $mode eq "func"} {
     worst "AHB out" max -to [get_ports {hreadyout hresp hrdata[*]}]
     worst "trigger and records out" max -to [get_ports {trig_valid trig_pos[*] trig_src[*] rec_valid rec_data[*]}]
     worst "rec_ready in" max -from [get_ports rec_ready]
-    set sram_outputs {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend sram_outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
+}
+
+# SRAM data, address and enable pins by macro, without the clocks
+set sram_inputs {}
+set sram_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            dict lappend sram_outputs $master $pin
+        } elseif {[$iterm isInputSignal]} {
+            dict lappend sram_inputs $master $pin
         }
     }
-    worst "from an SRAM output" max -through $sram_outputs
-} else {
+}
+
+foreach master [lsort [dict keys $sram_inputs]] {
+    if {$corner eq "SS" && $mode eq "func"} {
+        worst "from a $master output" max -through [dict get $sram_outputs $master]
+        worst "into a $master input" max -to [dict get $sram_inputs $master]
+    } else {
+        worst "$mode hold into a $master input" min -to [dict get $sram_inputs $master]
+    }
+}
+if {$corner ne "SS" || $mode ne "func"} {
     worst "$mode hold" min
 }
 close $out

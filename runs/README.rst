@@ -170,6 +170,37 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - as grade-2, 64.0%
+   * - w128-synth-1
+     - release 1.1's RTL with the memory patch at 0.8 ns, 0ff0f82
+     - synthesis of the 256x128 derivative
+     - -163 (estimate, clk_qtr)
+     - -4,180 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 55,070 cells
+   * - w128-1
+     - 0ff0f82, the grade's settings, no spare cells
+     - derivative to GDS; whole sign-off: every check passed but ``frozen``
+       (the start layout's 256x64) and ``record`` (no row)
+     - +42.3 / +135.5 / +85.0 (sign-off +43.8)
+     - 0
+     - +7.2 (sign-off +8.9)
+     - 0
+     - 0
+     - 62,447 cells, 63.9%
+   * - w128-2
+     - f5b1709, 44 spare groups
+     - derivative to GDS; whole sign-off with ``--record``: every check
+       passed but ``frozen`` (an outline-only start holds no cell); on the
+       start without the 256x64 the whole sign-off with ``--record`` gave
+       PASS, 29 checks
+     - +13.3 / +154.6 / +89.2 (sign-off +13.7)
+     - 0
+     - +9.6 (sign-off +9.7)
+     - 0
+     - 0
+     - 63,809 cells, 64.9%
 
 Release runs and CI rehearsals
 ------------------------------
@@ -242,7 +273,12 @@ Records
   worst paths.
 - :doc:`2026-12-21-grade-drc-windows`: further draws of the DRC windows on the
   grade's layout.
+- :doc:`2026-12-22-w128-first-layout`: the first layouts of the 256x128
+  derivative, with and without spare cells, and the checks that the spare
+  flops failed.
+- :doc:`2026-12-22-w128-signoff`: the whole sign-off of the derivative and
+  its worst paths, the SRAM paths included.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
-eco-2 (``ozona_trg_eco``) and of grade-2 (``ozona_trg_1250``), each written
-by its whole sign-off with ``--record``.
+eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``) and of w128-2
+(``ozona_trg_w128``), each written by its whole sign-off with ``--record``.

@@ -11,11 +11,31 @@ domains, 55,355 cells and seven SRAMs, on a die of 131.76 x 164.16 um.
 Release 1.1 adds a sticky overflow bit for each trio's deskew event queue, as
 an ECO on release 1.0's routed database. Release 1.2 is release 1.1's
 function as a 1.25 GHz grade (20 GS/s, 4.70 Gsym/s on every trio), laid out
-anew in release 1.0's die and pins.
+anew in release 1.0's die and pins. Release 2.0 is that grade with each bank
+of the decode table in one 256x128 SRAM (five SRAMs in all) and with spare
+cells for metal-only changes, laid out anew in the same die and pins.
 
-![Layout of release 1.2, the 1.25 GHz grade: standard cells coloured by unit, from the front ends in the west to the records in the east](doc/layout-1.2.png)
+![Layout of release 2.0: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east and the spare cell groups outlined in white](doc/layout-2.0.png)
 
 ## Status
+
+**Release 2.0, the 256x128 derivative: SIGNOFF PASS** (w128-2, the layout of
+f5b1709; see [doc/release-2.0.rst](doc/release-2.0.rst)). The whole sign-off
+of `signoff/ozona_trg_w128.toml` with `--record` gave SIGNOFF PASS in func
+and shift at clk_samp 800 ps, 29 checks passed, with antenna,
+rebuilt, levels, faults and record not applicable
+([runs/2026-12-22-w128-signoff.rst](runs/2026-12-22-w128-signoff.rst)). Its
+RTL is release 1.1's with one patch (`derivative/rtl.patch`) that gives each
+bank one 128-bit macro, and the locked testbench passes on it unchanged at
+0.8 ns. Its limits are its own locked file, release 1.0's with the SRAM power
+of its macro set (6.0 mW per 256x128, twice the specification's single-port
+figure), and its die, pins and pin order are release 1.0's, held by the
+frozen table. 1,276 spare cells in 44 groups (1.8% of the standard-cell area)
+are placed and checked by `make spare-check`. It closed with the grade's
+settings and no RTL change beyond the memory patch. `make w128` builds and
+signs off the derivative alone, and `make signoff` builds it after release
+1.0, its ECO and the grade. The release 2.0 column of the table quotes w128-2.
+The release run of release 2.0 is recorded in [runs/README.rst](runs/README.rst).
 
 **Release 1.2, the 1.25 GHz grade: SIGNOFF PASS** (grade-2, the layout of
 6941515; see [doc/release-1.2.rst](doc/release-1.2.rst)). The whole
@@ -129,6 +149,31 @@ Open, and not covered by the sign-off:
   divided clocks' and the shift mode's are in the latency table of the views
   and the integration notes.
 
+Open for release 2.0, the derivative:
+
+- Setup at SS has 13.7 ps of margin in sign-off and hold at FF 9.7 ps; the
+  sample bus input registers are the worst setup endpoints, as in the grade.
+- Power (52.0 mW at TT) and IR drop rest on the limits' 6.0 mW per
+  256x128 and on typical-only SRAM views, so they are estimates.
+- The spare cells reach every standard cell within 24.4 um (Manhattan), not
+  the 21.6 um of the lattice, because groups beside the deskew column moved.
+  A metal-only change on a clk_samp path needs about 55 to 85 ps of slack, so
+  none is possible on the sample bus input registers. No metal-only change
+  was tried on the layout.
+- The frozen table compares with release 1.0's final DEF less its four
+  256x64 SRAMs, which the derivative's macro views cannot read; ports, pins,
+  pin order and outline are compared in full.
+- DRC of the derivative: the whole run's draw checked 48 of the die's 238
+  windows, all clean; the other windows stay unchecked until further draws
+  are recorded in `runs/`.
+- CI now runs the derivative's bench, placement, early run and equivalence
+  proof; the grade's placement, early run and equivalence proof left CI to
+  keep it near 20 minutes, and `make signoff` still runs them.
+- The open items of releases 1.1 and 1.2 hold for the derivative's function:
+  the radix-5 demapping, the three mutant survivors that change no port, the
+  zero-delay view of same-edge crossings, overflow simulated in programmed
+  mode only, and `control_tb`'s 39 listed failures.
+
 Open for release 1.2, the grade:
 
 - Hold at FF has 9.0 ps of margin in sign-off, and setup at SS 18.3 ps: the
@@ -154,36 +199,38 @@ Open for release 1.2, the grade:
 
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Source |
-|---|---|---|---|---|---|
-| clk_samp period, divided clocks | 941.18 ps; release 1.2: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | `make clock-tree`, `make eco-checks`, `make grade-checks` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | as above |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | as above |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | `make crossings`, `make eco-checks`, `make grade-checks` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | whole sign-off goals and frozen |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s; release 1.2: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
-| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | testbench queue_overflow, skew, review_cases |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | whole sign-off size, frozen |
-| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | whole sign-off goals |
-| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | whole sign-off and `--seed` draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | whole sign-off |
-| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | pass | pass | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Source |
+|---|---|---|---|---|---|---|
+| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (48 of 238 windows), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | whole sign-off |
+| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | design |
+| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | `make spare-check` |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | pass | pass | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -193,12 +240,13 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `rtl/` | the SystemVerilog RTL, one module per file; `macros/` holds the SRAM simulation models |
 | `model/`, `tests/cases/` | the reference model and the generated test cases it checks |
 | `tb/` | the top-level testbench (`tb/ozona_tb.sv`) and the unit testbenches (`tb/unit/`, `tb/bench.mk`) |
-| `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/` |
+| `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/`, the derivative's SDC by mode in `w128/` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
-| `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset |
-| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1) and of the 1.25 GHz grade (release 1.2), the locked limits and the pending list |
+| `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset, spare cells |
+| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2) and of the 256x128 derivative (release 2.0), the locked limits and the pending list |
 | `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
 | `grade/`, `designs/` | release 1.2: the grade's make rules and settings, and its design description |
+| `derivative/`, `designs/` | release 2.0: the memory patch, the derivative's make rules and settings, and its design description; `macros/` holds the 256x128's model |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -226,8 +274,12 @@ release 1.1 it checks the patched cases, runs `signoff run --only
 lock,design,bench` on the patched copy, runs every unit testbench on both
 RTL copies (failing on a mutant copy too), and shows release 1.0's RTL failing
 the overflow case. For the 1.25 GHz grade it runs `signoff run --only
-lock,design,bench` at 0.8 ns, the grade's flow through global placement with
-the floorplan check, the early sign-off run and the equivalence proof. The last CI rehearsal in a clean clone with an empty HOME
+lock,design,bench` at 0.8 ns. For the 256x128 derivative it runs the same,
+the derivative's flow through global placement with the floorplan check, the
+early sign-off run and the equivalence proof, and shows the spare cell check
+failing on its bad input. The grade's placement, early run and equivalence
+proof left CI for the derivative's, to keep CI near 20 minutes; `make
+signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
@@ -236,9 +288,10 @@ project's own checks on the final layout (crossings, clock insertion and
 spread at SS and FF, SLVT share, utilisation, the scan shift simulation on
 the final netlist, the four-state reset), writes the layout picture and the
 generated tables of the integration notes, runs the whole sign-off, and
-reports the worst paths; then it does the same for release 1.1's ECO and for
-the 1.25 GHz grade. `SIGNOFF_FLAGS=--record` or `--release` is passed to all
-three sign-off runs.
+reports the worst paths; then it does the same for release 1.1's ECO, for
+the 1.25 GHz grade and for the 256x128 derivative, whose checks include the
+spare cells. `SIGNOFF_FLAGS=--record` or `--release` is passed to all four
+sign-off runs.
 The release runs are recorded in [runs/README.rst](runs/README.rst) with
 their times.
 
@@ -256,6 +309,14 @@ copies and whose constraints and settings are the grade's. Its steps are
 targets too: `make grade-tree`, `grade-bench`, `grade-synth`, `grade-place`,
 `grade-route`, `grade-final`, `grade-checks`, `grade-views` and
 `grade-signoff`, and `make grade` runs them all.
+
+The derivative of release 2.0 is built in the same way in `build/w128/tree`,
+whose RTL is release 1.1's patched copy with `derivative/rtl.patch` applied,
+and whose make gets the record macro (`RECORD_MACRO=fakeram_256x128`). Its
+targets are `make w128-tree`, `w128-bench`, `w128-synth`, `w128-place`,
+`w128-route`, `w128-final`, `w128-checks` (with `spare-check`,
+`spare-scan-bad` and `spare-table`), `w128-views` and `w128-signoff`, and
+`make w128` runs them all.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
