@@ -201,6 +201,16 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 63,809 cells, 64.9%
+   * - release-2.0
+     - 4d93172, clean clone
+     - release 1.0, the ECO, the grade and the derivative rebuilt in one
+       ``make signoff``; whole sign-offs with the release bars: PASS
+     - +13.3 / +154.6 / +89.2 (sign-off +13.7)
+     - 0
+     - +9.6 (sign-off +9.7)
+     - 0
+     - 0
+     - as w128-2, 64.9%
 
 Release runs and CI rehearsals
 ------------------------------
@@ -228,6 +238,13 @@ f2ba862      release  the same clone at f2ba862, ``make          98 min
                       PASS ``ozona_trg_eco`` (30 checks) and
                       ``ozona_trg_1250`` (30 checks)
 b6936a5      CI       passed, on an otherwise idle machine      20.5 min
+4d93172      release  SIGNOFF PASS ``ozona_trg`` (28 checks),   141 min
+                      ``ozona_trg_eco`` (29), ``ozona_trg_1250``
+                      (30) and ``ozona_trg_w128`` (30)
+4d93172      CI       passed, the derivative's bench,           21.3 min
+                      placement, early run and equivalence
+                      and the spare check's bad case
+                      included, beside the release run
 ============ ======== ======================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are
@@ -241,6 +258,19 @@ in both commits). All three final DEF files equal those of the runs recorded
 above byte for byte (release 1.0 6e425999..., release 1.1 d957f572...,
 grade-2 34bc8799...), and the generated picture and tables equal the
 committed ones.
+
+The release run of release 2.0 was one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of 4d93172, which rebuilt release
+1.0, its ECO, the grade and the derivative from the committed files and
+passed all four sign-offs with the release bars. A CI rehearsal and one DRC
+draw at a time ran beside it. All four final DEF files equal those of the
+runs recorded above byte for byte (release 1.0 6e425999..., release 1.1
+d957f572..., grade-2 34bc8799..., w128-2 ae613e23...), and the generated
+pictures and tables equal the committed ones. The clone had no lock folder
+beside it when the first two sign-offs ran, so their ``lock`` check was not
+applicable; one was then linked there, the grade's and the derivative's
+sign-offs passed ``lock``, and ``signoff lock`` in the clone passed for every
+locked file.
 
 Records
 -------

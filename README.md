@@ -35,7 +35,11 @@ are placed and checked by `make spare-check`. It closed with the grade's
 settings and no RTL change beyond the memory patch. `make w128` builds and
 signs off the derivative alone, and `make signoff` builds it after release
 1.0, its ECO and the grade. The release 2.0 column of the table quotes w128-2.
-The release run of release 2.0 is recorded in [runs/README.rst](runs/README.rst).
+The release run of 4d93172 in a fresh clone rebuilt release 1.0, its ECO,
+the grade and the derivative in one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` of 141 minutes, with every final DEF byte for byte
+as before, and gave SIGNOFF PASS for all four with the release bars
+([runs/README.rst](runs/README.rst)).
 
 **Release 1.2, the 1.25 GHz grade: SIGNOFF PASS** (grade-2, the layout of
 6941515; see [doc/release-1.2.rst](doc/release-1.2.rst)). The whole
@@ -168,7 +172,9 @@ Open for release 2.0, the derivative:
   are recorded in `runs/`.
 - CI now runs the derivative's bench, placement, early run and equivalence
   proof; the grade's placement, early run and equivalence proof left CI to
-  keep it near 20 minutes, and `make signoff` still runs them.
+  keep it near 20 minutes, and `make signoff` still runs them. The CI
+  rehearsal of 4d93172 in a clean clone with an empty HOME passed in 21.3
+  minutes, with the release run and a DRC draw beside it.
 - The open items of releases 1.1 and 1.2 hold for the derivative's function:
   the radix-5 demapping, the three mutant survivors that change no port, the
   zero-delay view of same-edge crossings, overflow simulated in programmed
