@@ -9,6 +9,7 @@ import re
 import subprocess
 import sys
 
+from floorplan_check import Report
 from scan_shift import Netlist
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -18,20 +19,6 @@ NINTHS = [["south-west", "south", "south-east"],
           ["west", "centre", "east"],
           ["north-west", "north", "north-east"]]
 FLOP_PINS = ("CLK", "D", "SE", "SI")
-
-
-class Report:
-    def __init__(self):
-        self.failed = 0
-
-    def check(self, name, faults, detail=""):
-        if faults:
-            self.failed += 1
-            print(f"FAIL {name}: {len(faults)} faults")
-            for fault in faults[:20]:
-                print(f"     {fault}")
-        else:
-            print(f"PASS {name}{': ' + detail if detail else ''}")
 
 
 def read_settings(path):
