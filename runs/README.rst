@@ -308,6 +308,8 @@ Records
   flops failed.
 - :doc:`2026-12-22-w128-signoff`: the whole sign-off of the derivative and
   its worst paths, the SRAM paths included.
+- :doc:`2026-12-22-w128-drc-windows`: further draws of the DRC windows on the
+  derivative's layout.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``) and of w128-2

@@ -167,9 +167,11 @@ Open for release 2.0, the derivative:
 - The frozen table compares with release 1.0's final DEF less its four
   256x64 SRAMs, which the derivative's macro views cannot read; ports, pins,
   pin order and outline are compared in full.
-- DRC of the derivative: the whole run's draw checked 48 of the die's 238
-  windows, all clean; the other windows stay unchecked until further draws
-  are recorded in `runs/`.
+- DRC of the derivative: the whole run's draw and 17 further draws checked
+  219 of the die's 238 windows, all clean; at most 19 stay unchecked, and 11
+  of the earlier releases' seeds were not run on the derivative for lack of
+  time
+  ([runs/2026-12-22-w128-drc-windows.rst](runs/2026-12-22-w128-drc-windows.rst)).
 - CI now runs the derivative's bench, placement, early run and equivalence
   proof; the grade's placement, early run and equivalence proof left CI to
   keep it near 20 minutes, and `make signoff` still runs them. The CI
@@ -229,7 +231,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | whole sign-off size, frozen |
 | ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | whole sign-off goals |
 | Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (48 of 238 windows), pass | whole sign-off and `--seed` draws |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | whole sign-off and `--seed` draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | whole sign-off |
 | SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | design |
