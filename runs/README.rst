@@ -245,6 +245,7 @@ b6936a5      CI       passed, on an otherwise idle machine      20.5 min
                       placement, early run and equivalence
                       and the spare check's bad case
                       included, beside the release run
+585d04a      CI       passed, on an otherwise idle machine      22.0 min
 ============ ======== ======================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are

@@ -174,9 +174,10 @@ Open for release 2.0, the derivative:
   ([runs/2026-12-22-w128-drc-windows.rst](runs/2026-12-22-w128-drc-windows.rst)).
 - CI now runs the derivative's bench, placement, early run and equivalence
   proof; the grade's placement, early run and equivalence proof left CI to
-  keep it near 20 minutes, and `make signoff` still runs them. The CI
-  rehearsal of 4d93172 in a clean clone with an empty HOME passed in 21.3
-  minutes, with the release run and a DRC draw beside it.
+  keep it near 20 minutes, and `make signoff` still runs them. CI
+  rehearsals in a clean clone with an empty HOME passed in 21.3 minutes
+  (4d93172, beside the release run) and 22.0 minutes (585d04a, on an
+  otherwise idle machine), slightly over the 20 minutes aimed at.
 - The open items of releases 1.1 and 1.2 hold for the derivative's function:
   the radix-5 demapping, the three mutant survivors that change no port, the
   zero-delay view of same-edge crossings, overflow simulated in programmed
