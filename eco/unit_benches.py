@@ -18,7 +18,7 @@ RUNS = [
     ("timebase", None, "pass"),
     ("row_reader", None, "pass"),
     ("front_end", None, "pass"),
-    ("control", None, "listed"),
+    ("control", None, "pass"),
     ("trigger", "all", "pass"),
     ("trigger", "late", "assert:event_too_late"),
     ("trigger", "holes", "assert:words_form_prefix"),
@@ -70,6 +70,8 @@ def judge(args, bench, expected, log, status, listed):
         return False, f"no verdict line (exit {status})"
 
     if expected == "pass":
+        if listed.get(bench):
+            return False, f"{len(failed)} failed checks; listed but passed: {sorted(listed[bench])[:3]}"
         if "PASS" in verdicts[-1] and not failed and not errors and status == 0:
             return True, verdicts[-1]
         return False, f"{verdicts[-1]}, {len(failed)} failed checks, {len(errors)} errors, exit {status}"

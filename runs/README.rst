@@ -311,6 +311,9 @@ Records
   its worst paths, the SRAM paths included.
 - :doc:`2026-12-22-w128-drc-windows`: further draws of the DRC windows on the
   derivative's layout.
+- :doc:`2026-12-22-control-tb`: control_tb's matcher accesses taken from
+  MATCHERS and its divider checks after a div_sync in reset, which cleared the
+  39 listed failures of the unit testbench runs.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``) and of w128-2
