@@ -149,6 +149,27 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_patch(path):
+    """Used spares of a metal-only ECO's patch table: the cell of each and the net of each pin."""
+    used = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n")
+        if header.split("\t") != ["spare", "cell", "pin", "net"]:
+            raise ValueError(f"{path}: header {header!r}, not spare, cell, pin and net")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not all(fields) or any(len(field.split()) != 1 for field in fields):
+                raise ValueError(f"{path}:{number}: cannot parse {line.rstrip()!r}")
+            spare, cell, pin, net = fields
+            entry = used.setdefault(spare, {"cell": cell, "pins": {}})
+            if entry["cell"] != cell:
+                raise ValueError(f"{path}:{number}: {spare} is a {cell} here and a {entry['cell']} above")
+            if pin in entry["pins"]:
+                raise ValueError(f"{path}:{number}: a second row for {spare}/{pin}")
+            entry["pins"][pin] = unescape(net)
+    return used
+
+
 def bus_index(name):
     match = re.search(r"\[(\d+)\]$", name)
     return int(match.group(1)) if match else -1
@@ -164,9 +185,11 @@ def main():
     parser.add_argument("--netlist", default="build/flow/synth/ozona_trg.v")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--spare-prefix", help="name prefix of the spare cells, by default the settings' own")
+    parser.add_argument("--patch", help="patch table of a metal-only ECO, whose rows may put used spare flops on chains")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    patch = read_patch(arguments.patch) if arguments.patch else {}
     cells = read_lefs()
     design = read_def(arguments.def_file)
     dbu = design["dbu"]
@@ -422,9 +445,6 @@ def main():
             faults.append(f"chain {index} mixes clock domains {sorted(map(str, domains))}")
         if members and re.search(r"sync\.stage1", members[-1]):
             faults.append(f"chain {index} ends on the first synchronizer stage {members[-1]}")
-    left_out = scan_flops - chained
-    if left_out:
-        faults.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[:3]}")
     chain_nets.discard(None)
     enable_nets = set()
     queue = [net_of.get(("PIN", "scan_en"))]
@@ -436,6 +456,22 @@ def main():
         for inst, pin in loads.get(net, []):
             if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)\w*_ASAP7", master(inst)):
                 queue.append(net_of.get((inst, "Y")))
+
+    # Used spare flops that the patch table puts on a chain are held as any other scan flop
+    patched = set()
+    for name in sorted(spare_flops & set(patch)):
+        rows = patch[name]["pins"]
+        if rows.get("SI") in chain_nets and rows.get("SE") in enable_nets:
+            patched.add(name)
+            for pin in ("SI", "SE"):
+                if net_of.get((name, pin)) != rows[pin]:
+                    faults.append(f"used spare flop {name} has {pin} on {net_of.get((name, pin)) or 'no net'}, "
+                                  f"the patch table {rows[pin]}")
+    spare_flops -= patched
+    scan_flops |= patched
+    left_out = scan_flops - chained
+    if left_out:
+        faults.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[:3]}")
     for name in sorted(spare_flops):
         for pin in ("SI", "SE"):
             net = net_of.get((name, pin))
@@ -448,7 +484,8 @@ def main():
             faults.append(f"{name} should stay out of the chains")
     report.check("scan chains", faults,
                  f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} flops, one domain each"
-                 + (f", {len(spare_flops)} spare flops left out" if spare_flops else ""))
+                 + (f", {len(spare_flops)} spare flops left out" if spare_flops else "")
+                 + (f", {len(patched)} used spare flops on chains by the patch table" if arguments.patch else ""))
 
     # Routing layers
     faults = []

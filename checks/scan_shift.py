@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from floorplan_check import read_patch
+
 CHAINS = 16
 KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
 MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -132,7 +134,7 @@ def reach(netlist, net, inversions=0, seen=None):
     return reached
 
 
-def trace(netlist, spare_prefix=""):
+def trace(netlist, spare_prefix="", patch=None):
     chains = []
     on_chain = {}
     chain_nets = set()
@@ -185,13 +187,27 @@ def trace(netlist, spare_prefix=""):
             if (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                 queue.extend(pins.get("Y", []))
     spare_faults = []
+
+    # Used spare flops that the patch table puts on a chain are expected there as any other scan flop
+    patched = set()
+    for name in sorted(spares & set(patch or {})):
+        rows = patch[name]["pins"]
+        if rows.get("SI") in chain_nets and rows.get("SE") in enable_nets:
+            patched.add(name)
+            for pin in ("SI", "SE"):
+                nets = netlist.cells[name][1].get(pin, [])
+                if nets != [rows[pin]]:
+                    found = " ".join(str(net) for net in nets) or "no net"
+                    spare_faults.append(f"used spare flop {name} has {pin} on {found}, the patch table {rows[pin]}")
+    spares -= patched
+
     for name in sorted(spares):
         for pin in ("SI", "SE"):
             for net in netlist.cells[name][1].get(pin, []):
                 if net in chain_nets or net in enable_nets:
                     kind = "scan_en" if net in enable_nets else "chain"
                     spare_faults.append(f"spare flop {name} has {pin} on the {kind} net {net}")
-    return chains, sorted(scan_flops - spares - set(on_chain)), spare_faults
+    return chains, sorted(scan_flops - spares - set(on_chain)), spare_faults, patched
 
 
 # Run-time copies of the kit's cell models
@@ -238,7 +254,8 @@ def spare_prefix(arguments):
 def prepare(arguments):
     netlist = Netlist(arguments.netlist)
     prefix = spare_prefix(arguments)
-    chains, off_chain, spare_faults = trace(netlist, prefix)
+    patch = read_patch(arguments.patch) if arguments.patch else None
+    chains, off_chain, spare_faults, patched = trace(netlist, prefix, patch)
     out = arguments.out
     os.makedirs(out, exist_ok=True)
 
@@ -275,8 +292,10 @@ def prepare(arguments):
     print(f"{len(off_chain)} scan flops on no chain")
     spares = sum(1 for name, (master, _) in netlist.cells.items()
                  if prefix and SCAN_FLOP.match(master) and name.startswith(prefix))
+    if patch is not None:
+        print(f"patch table {arguments.patch}: {len(patch)} used spares, {len(patched)} of them flops on chains")
     if spares:
-        print(f"{spares} spare flops left out, {len(spare_faults)} of them on a chain or scan_en net")
+        print(f"{spares - len(patched)} spare flops left out, {len(spare_faults)} of them on a chain or scan_en net")
     print(f"stimulus: {len(columns[0])} cycles")
 
 
@@ -393,7 +412,7 @@ def judge(arguments):
 # SE is tied low takes its functional input while the chain shifts
 def break_chain(arguments):
     netlist = Netlist(arguments.netlist)
-    chains, _, _ = trace(netlist)
+    chains, _, _, _ = trace(netlist)
     if arguments.fault == "spare":
         prefix = spare_prefix(arguments)
         spares = sorted(name for name, (master, _) in netlist.cells.items()
@@ -438,6 +457,8 @@ def main():
     step.add_argument("--record-macro", default="fakeram_256x64")
     step.add_argument("--settings", default="flow/settings.tcl")
     step.add_argument("--spare-prefix", help="name prefix of the spare flops, by default the settings' own")
+    step.add_argument("--patch", default=None,
+                      help="patch table of a metal-only ECO, whose rows may put used spare flops on chains")
     step = steps.add_parser("judge")
     step.add_argument("--out", required=True)
     step.add_argument("--log", required=True)

@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from floorplan_check import Report
+from floorplan_check import Report, read_patch
 from scan_shift import Netlist
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -166,6 +166,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--table", help="write the tables as reStructuredText to this file")
     parser.add_argument("--target", default="spare-table", help="make target named in the table's first line")
+    parser.add_argument("--patch", help="patch table of a metal-only ECO: the used spares and the net of each pin")
     arguments = parser.parse_args()
 
     report = Report()
@@ -175,6 +176,7 @@ def main():
         design = read_def(arguments.def_file)
         netlist = Netlist(arguments.netlist)
         record = read_record(arguments.record)
+        patch = read_patch(arguments.patch) if arguments.patch else {}
     except (OSError, ValueError, RuntimeError, KeyError, IndexError, StopIteration) as error:
         print(f"FAIL spare cells: {error}")
         return 1
@@ -246,6 +248,20 @@ def main():
     faults += [f"{name} carries the spare prefix but is not in the record" for name in strays]
     report.check("spare placement", faults, f"{len(record)} cells fixed where they were placed")
 
+    # Patch table: rows of recorded spares, of their cells and pins, every pin listed
+    used = {name: entry for name, entry in patch.items() if name in record}
+    if arguments.patch:
+        faults = [f"{name} in the patch table is not a spare" for name in sorted(patch) if name not in record]
+        for name, entry in sorted(used.items()):
+            master = record[name]["master"]
+            if entry["cell"] != master:
+                faults.append(f"{name} is a {master}, the patch table gives {entry['cell']}")
+            pins = cells[master]["inputs"] + cells[master]["outputs"]
+            faults += [f"{name} has no pin {pin}, the patch table gives it {net}"
+                       for pin, net in entry["pins"].items() if pin not in pins]
+            faults += [f"no row for {name}/{pin}" for pin in pins if pin not in entry["pins"]]
+        report.check("spare patch", faults, f"{len(used)} used spares, every pin of each in {arguments.patch}")
+
     # Tie-offs and open outputs, in the DEF and in the netlist alike
     def kind_of(net, nets, pin_of):
         if net.startswith(prefix):
@@ -274,7 +290,7 @@ def main():
                         tie_nets[spare["group"]].add(pin_of[name][pin])
         present = components if source == "DEF" else netlist.cells
         for name, spare in sorted(record.items()):
-            if name not in present:
+            if name not in present or name in used:
                 continue
             master = spare["master"]
             pins = pin_of.get(name, {})
@@ -299,11 +315,34 @@ def main():
                 elif others:
                     loads = ", ".join(f"{inst}/{other}" for inst, other in others[:3])
                     output_faults.append(f"{source}: {name}/{pin} drives {loads}")
-    report.check("spare inputs", tie_faults, "every gate input on a tie net of its own group")
-    report.check("spare outputs", output_faults, "every gate and flop output open, tie nets within their group")
-    spare_flops = sum(1 for spare in record.values() if spare["master"] in flop_masters)
+    unused = "unused " if arguments.patch else ""
+    report.check("spare inputs", tie_faults, f"every {unused}gate input on a tie net of its own group")
+    report.check("spare outputs", output_faults, f"every {unused}gate and flop output open, tie nets within their group")
+    spare_flops = sum(1 for name, spare in record.items() if spare["master"] in flop_masters and name not in used)
     report.check("spare flops", flop_faults,
-                 f"{spare_flops} flops with {', '.join(FLOP_PINS)} on tie nets, off chains, scan_en and clocks")
+                 f"{spare_flops} {unused}flops with {', '.join(FLOP_PINS)} on tie nets, off chains, scan_en and clocks")
+
+    # Used spares connected as the patch table says, in the DEF and in the netlist alike
+    if arguments.patch:
+        faults = []
+        for source, (pin_of, _) in connections(design, netlist).items():
+            for name, entry in sorted(used.items()):
+                if name not in (components if source == "DEF" else netlist.cells):
+                    continue
+                master = record[name]["master"]
+                if source == "netlist" and netlist.cells[name][0] != master:
+                    faults.append(f"netlist: {name} is a {netlist.cells[name][0]}, recorded {master}")
+                pins = pin_of.get(name, {})
+                for pin in cells[master]["inputs"] + cells[master]["outputs"]:
+                    wanted = entry["pins"].get(pin)
+                    if wanted is not None and pins.get(pin) != wanted:
+                        faults.append(f"{source}: {name}/{pin} is on {pins.get(pin) or 'no net'}, "
+                                      f"the patch table gives {wanted}")
+                faults += [f"{source}: {name}/{pin} on {net} is no pin of {master}"
+                           for pin, net in sorted(pins.items())
+                           if pin not in cells[master]["inputs"] + cells[master]["outputs"]]
+        report.check("used spares", faults, f"{len(used)} spares connected as the patch table gives, "
+                     f"{sum(len(entry['pins']) for entry in used.values())} pins")
 
     # Reach: the largest distance from a standard cell to the centre of the nearest group
     def centre(name, component):
@@ -358,20 +397,36 @@ def main():
     print(f"FIGURE spare_area_um2 {total_area:.2f}")
     print(f"FIGURE spare_area_share {100 * total_area / (standard_area + total_area):.2f}%")
     print(f"FIGURE spare_cell_share {100 * len(record) / (standard + len(record)):.2f}%")
-    by_region = collections.defaultdict(lambda: [0, 0, 0.0])
+    if arguments.patch:
+        print(f"FIGURE spare_used {len(used)}")
+        print(f"FIGURE spare_free {len(record) - len(used)}")
+    by_region = collections.defaultdict(lambda: [0, 0, 0.0, 0])
     for group, names in groups.items():
         region = ninth(*centres[group]) if group in centres else "unplaced"
         by_region[region][0] += 1
         by_region[region][1] += len(names)
         by_region[region][2] += sum(area[record[name]["master"]] for name in names)
+        by_region[region][3] += sum(1 for name in names if name in used)
+    used_by_master = collections.Counter(record[name]["master"] for name in used)
     type_rows = [(master, str(mix[master]), str(mix[master] * len(groups)), f"{mix[master] * len(groups) * area[master]:.2f}")
                  for master in mix]
     type_rows.append(("All", str(sum(mix.values())), str(len(record)), f"{total_area:.2f}"))
     order = [region for line in reversed(NINTHS) for region in line] + ["unplaced"]
     region_rows = [(region, str(by_region[region][0]), str(by_region[region][1]), f"{by_region[region][2]:.2f}",
                     f"{farthest[region][0]:.1f}") for region in order if region in by_region or region in farthest]
-    tables = [(["Cell", "Per group", "Cells", "Area (um2)"], type_rows),
-              (["Core ninth", "Groups", "Cells", "Area (um2)", "Reach (um)"], region_rows)]
+    type_header = ["Cell", "Per group", "Cells", "Area (um2)"]
+    region_header = ["Core ninth", "Groups", "Cells", "Area (um2)", "Reach (um)"]
+    if arguments.patch:
+        cells_by_master = collections.Counter(spare["master"] for spare in record.values())
+        type_rows = [row + (str(used_by_master[row[0]]), str(cells_by_master[row[0]] - used_by_master[row[0]]))
+                     for row in type_rows[:-1]]
+        type_rows.append(("All", str(sum(mix.values())), str(len(record)), f"{total_area:.2f}",
+                          str(len(used)), str(len(record) - len(used))))
+        region_rows = [row + (str(by_region[row[0]][3]), str(by_region[row[0]][1] - by_region[row[0]][3]))
+                       for row in region_rows]
+        type_header += ["Used", "Free"]
+        region_header += ["Used", "Free"]
+    tables = [(type_header, type_rows), (region_header, region_rows)]
     for header, rows in tables:
         print()
         print("  ".join(header))
@@ -379,7 +434,8 @@ def main():
             print("  ".join(row))
     if arguments.table:
         with open(arguments.table, "w") as output:
-            output.write(f".. Generated by make {arguments.target} from checks/spare_cells.py on the final layout.\n")
+            source = f"the final layout and the patch table {arguments.patch}" if arguments.patch else "the final layout"
+            output.write(f".. Generated by make {arguments.target} from checks/spare_cells.py on {source}.\n")
             for header, rows in tables:
                 widths = [max(len(text) for text in column) for column in zip(header, *rows)]
                 rule = " ".join("=" * width for width in widths)

@@ -4,12 +4,15 @@
 SPARE_RECORD = $(FLOW_DIR)/spares.tsv
 SPARE_DIR = $(FLOW_DIR)/checks/spares
 SPARE_BAD_CASE ?= tests/cases/spare_cells_bad
+SPARE_PATCH_CASE ?= tests/cases/spare_cells_patch_bad
+# Patch table of a metal-only ECO on the final layout, naming the spares it uses
+SPARE_PATCH ?=
 SPARE_CHECK = $(PYTHON) checks/spare_cells.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
-	--record $(SPARE_RECORD)
+	--record $(SPARE_RECORD) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 # Spare flop whose SE is put on scan_en and whose SI is put on a chain in the faulty copies
 SPARE_BAD_FLOP ?= spare_c0r0_sdfhx1_0
 
-.PHONY: spare-check spare-check-bad spare-table spare-scan-bad
+.PHONY: spare-check spare-check-bad spare-check-patch-bad spare-table spare-scan-bad
 
 spare-check: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 	mkdir -p $(SPARE_DIR)
@@ -31,6 +34,26 @@ spare-check-bad:
 	grep '^FAIL spare outputs: ' $(SPARE_DIR)/bad.txt
 	grep '^FAIL spare flops: ' $(SPARE_DIR)/bad.txt
 	@echo "spare-check-bad: the spare cell check failed on its committed case"
+
+# The committed patch table case: the layout of three used spares passes with its own table
+# and fails with a table that gives one of them another net, leaves one out and names a
+# pin its cell lacks
+spare_patch_case = $(PYTHON) checks/spare_cells.py --def $(SPARE_PATCH_CASE)/cells.def \
+	--netlist $(SPARE_PATCH_CASE)/netlist.v --record $(SPARE_PATCH_CASE)/spares.tsv \
+	--settings $(SPARE_PATCH_CASE)/settings.tcl --patch $(SPARE_PATCH_CASE)/$(1)
+spare-check-patch-bad:
+	mkdir -p $(SPARE_DIR)
+	$(call spare_patch_case,patch.tsv) > $(SPARE_DIR)/patch_good.txt || { cat $(SPARE_DIR)/patch_good.txt; exit 1; }
+	grep '^PASS used spares: 3 spares' $(SPARE_DIR)/patch_good.txt
+	! grep '^FAIL' $(SPARE_DIR)/patch_good.txt
+	! $(call spare_patch_case,patch_bad.tsv) > $(SPARE_DIR)/patch_bad.txt
+	grep '^FAIL used spares: ' $(SPARE_DIR)/patch_bad.txt
+	grep 'spare_c0r0_nand2x1_0/B is on _026086_, the patch table gives eco_d_inverted' $(SPARE_DIR)/patch_bad.txt
+	grep '^FAIL spare inputs: ' $(SPARE_DIR)/patch_bad.txt
+	grep 'spare_c0r0_invx2_0/A is on functional net _026086_' $(SPARE_DIR)/patch_bad.txt
+	grep '^FAIL spare patch: ' $(SPARE_DIR)/patch_bad.txt
+	grep 'spare_c0r0_sdfhx1_1 has no pin Q' $(SPARE_DIR)/patch_bad.txt
+	@echo "spare-check-patch-bad: the spare cell check passed on the case with its own patch table and failed with the faulty one"
 
 # The floorplan check on a placed DEF, and the scan check on the final netlist, with a spare
 # flop's SE on scan_en and, in the DEF, its SI on the first chain as well

@@ -51,6 +51,7 @@ LEGEND_WIDTH = 90.0
 SPARE_COLOUR = "#ffffff"
 # Margin of the outline drawn round each group of spare cells, in um
 SPARE_MARGIN = 1.2
+USED_COLOUR = "#ff2d2d"
 
 
 def unit_of(name):
@@ -241,8 +242,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=620)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", help="patch table of a metal-only change, whose spares are marked")
     args = parser.parse_args()
     prefix = spare_prefix(args.settings)
+    used = set()
+    if args.used:
+        with open(args.used) as table:
+            if next(table).split() != ["spare", "cell", "pin", "net"]:
+                sys.exit(f"picture: {args.used} is not a patch table")
+            used = {line.split()[0] for line in table if line.strip()}
 
     sizes, classes, outputs = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -279,12 +287,16 @@ def main():
     # Macros and standard cells
     drawn = collections.Counter()
     spares = db.Region()
+    used_spares = db.Region()
     for name, (macro, x, y, orient) in cells.items():
         width, height = sizes[macro]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
-        if prefix and name.startswith(prefix):
+        if name in used:
+            used_spares.insert(box)
+            drawn["used spare cells"] += 1
+        elif prefix and name.startswith(prefix):
             spares.insert(box)
             drawn["spare cells"] += 1
         elif classes.get(macro) == "BLOCK":
@@ -322,6 +334,13 @@ def main():
         layer(SPARE_COLOUR).insert(spares)
         layer(SPARE_COLOUR, 1).insert(spares.sized(round(SPARE_MARGIN * dbu)).merged())
 
+    # Used spares, each ringed so that a single gate shows at this scale
+    if used and used_spares.is_empty():
+        sys.exit(f"picture: no spare of {args.used} is in the layout")
+    if not used_spares.is_empty():
+        layer(USED_COLOUR).insert(used_spares.sized(round(0.5 * dbu)))
+        layer(USED_COLOUR, 1).insert(used_spares.sized(round(2.5 * dbu)).merged())
+
     # Legend east of the die. The view marks each text origin with a dot in the frame
     # colour of its layer, so the text layer has the background's colour.
     swatch = round(4.5 * dbu)
@@ -331,6 +350,8 @@ def main():
              ("#e5e7eb", 0, "clock trunks"), ("#e5e7eb", 0, "pins, coloured by unit")]
     if not spares.is_empty():
         rows.append((SPARE_COLOUR, 1, "spare cell groups"))
+    if not used_spares.is_empty():
+        rows.append((USED_COLOUR, 1, "spare cells in use"))
     text_shapes = layer(BACKGROUND)
     for index, (colour, pattern, label) in enumerate(rows):
         top_edge = die.top - round((1.5 + 9.0 * index) * dbu)
@@ -371,7 +392,7 @@ def main():
 
     print(f"picture: {args.out}, {args.width} x {height} pixels")
     print(f"units of cells: {counts['name']} by name, {counts['loads']} by loads, {counts['drivers']} by drivers")
-    for label in list(UNITS) + ["other"] + (["spare cells"] if drawn["spare cells"] else []):
+    for label in list(UNITS) + ["other"] + [label for label in ("spare cells", "used spare cells") if drawn[label]]:
         print(f"{drawn[label]:7d}  {label}")
 
 
