@@ -18,6 +18,7 @@ include tb/bench.mk
 include eco/eco.mk
 include grade/grade.mk
 include derivative/derivative.mk
+include derivative/eco/eco.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -39,13 +40,14 @@ bench-check:
 # grade's bench and the 256x128 derivative. The grade's placement, early run and
 # equivalence proof left CI for the derivative's, to keep it near 20 minutes; make
 # signoff still runs them.
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad w128-bench w128-ci-place w128-early w128-equiv
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w128-early w128-equiv
 
 # Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
 # the views, the project's own checks on its final design and the sign-off command; then
 # release 1.1's ECO on that database, with its own checks, views and sign-off; then the
 # 1.25 GHz grade of release 1.2, laid out anew, with its own checks, views and sign-off;
-# then the 256x128 derivative of release 2.0 in the same way
+# then the 256x128 derivative of release 2.0 in the same way; then release 2.1's metal-only
+# change on release 2.0's final database, with its own checks, views and sign-off
 signoff: final gds views latency-table abstract-check abstract-check-bad picture pin-table crossings clock-tree clock-tree-cap-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-table
@@ -55,6 +57,7 @@ signoff: final gds views latency-table abstract-check abstract-check-bad picture
 	$(MAKE) eco-signoff
 	$(MAKE) grade-early grade-equiv grade-signoff
 	$(MAKE) w128-signoff
+	$(MAKE) w21-signoff
 
 # Scan shift and four-state reset simulations
 SCAN_DIR := build/scan
@@ -72,7 +75,7 @@ FOUR_STATE_BAD_CLOCKS := f5becbc^:rtl/ozona_clocks.sv
 
 # $(1) netlist, $(2) folder
 define scan_shift_run
-	$(PYTHON) checks/scan_shift.py prepare --netlist $(1) --out $(2) --record-macro $(RECORD_MACRO) > $(2)/trace.txt || { cat $(2)/trace.txt; exit 1; }
+	$(PYTHON) checks/scan_shift.py prepare --netlist $(1) --out $(2) --record-macro $(RECORD_MACRO) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH)) > $(2)/trace.txt || { cat $(2)/trace.txt; exit 1; }
 	timeout $(SIM_TIMEOUT) $(call simulate_cells,$(2)/files.f,scan_shift,1) +stimulus=$(2)/stimulus.mem \
 		> $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
 endef

@@ -537,3 +537,97 @@ budgets or the wording.
      - minor
      - Added to the rule; the clock tree check reports both.
      - ``make clock-tree`` after any such change.
+
+Review of the metal-only change of release 2.1
+----------------------------------------------
+
+The change that makes DESKEW_STATUS's sticky bits write-1-to-clear, as a
+metal-only ECO of release 2.0, was reviewed against the requirements, the
+register block, the event queue, the spare cells, the bench and model paths
+of the derivative and the checks that judge spares, for faults in ordinary
+operation, at limits, resets and mode changes, and against the checks. Every
+fault below was fixed in the plan before the change was made. Not checked by
+the review: whether a clk_half phase net survives in release 2.0's netlist
+under a name that can be found, the wire length from spares up to 24.4 um
+from their loads at 0.8 ns, and the run time of ``make signoff`` and of CI.
+The ECO's run record answers the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - Bits 29:27 are each trio's queue ``overflow``, a clk_half flop, while
+       the write decode is a clk_qtr register that stays valid for a whole
+       clk_qtr cycle. With next = drop or (q and not clear), both clk_half
+       edges of the write's cycle see the clear: a drop at the middle edge
+       sets the flop and the last edge clears it, so the event is lost in
+       exactly the set-and-clear case.
+     - serious
+     - The clear acts only at the clk_half edge in the middle of the write's
+       clk_qtr cycle. It is qualified by the inverted output of the trio
+       writer's ``stage2_high`` flop, an existing clk_half register that is
+       low in the first half of every clk_qtr cycle, so a drop at either edge
+       is kept. The specification states the edge, and an assertion in the
+       queue checks the phase at every clk_qtr edge.
+     - The status_clear case with a drop at each edge of the write's cycle;
+       the crossing check times the new clk_qtr to clk_half path with no
+       exception (+587.5 ps setup at SS, +30.0 ps hold at FF).
+   * - E2
+     - Releases 1.1, 1.2 and 2.0 sign off with release 1.1's patched bench and
+       model (ID 0x4F5A0101). Release 2.1's cases, model and ID in ``tb/`` or
+       ``eco/bench.patch`` would fail release 2.0's bench, since the failing
+       case must fail on release 2.0's RTL.
+     - serious
+     - Release 2.1's cases, model change and ID are in
+       ``derivative/eco/bench.patch``, applied to release 2.1's copy only.
+       Only the repair of ``control_tb`` went into ``tb/unit``.
+     - Every release's ``bench`` check in ``make signoff``; ``make
+       w21-failing-case`` on release 2.0's RTL.
+   * - E3
+     - The scan shift and floorplan checks fail on any spare flop with its
+       scan input on a chain net or its scan enable on ``scan_en``, and only
+       the spare check was to read the patch table, so a spare flop put into
+       a chain would fail the scan shift on the ECO'd netlist.
+     - serious
+     - The spare, scan shift and floorplan checks all read the patch table.
+       A used spare must be connected as the table says, and every unused
+       spare still fails them if missing, moved or connected.
+     - The three checks on the ECO'd layout; ``make spare-check-patch-bad``.
+   * - E4
+     - An incremental reroute moves neighbours and clock trunks whatever
+       FIXED or dont_touch says, so M6 and M7 cannot be held that way, and a
+       moved trunk can break the 9.7 ps of hold at FF with no buffer allowed.
+       The frozen clock tree item covers cells and sinks, not wires.
+     - serious
+     - Only the changed nets are routed, on M5 and below, in a scratch
+       session in which every other net is special; their wiring is spliced
+       into the patched DEF. Nets above M5 that only gained pins keep their
+       wiring and get a branch. M6 to M9 and their vias are held by the
+       frozen table's ``layers``.
+     - Sign-off ``frozen`` (base_layers, layers), hold at FF, and the clock
+       tree check on the ECO'd layout.
+   * - E5
+     - The four-state reset check builds its file list from the RTL, so it
+       cannot run on the ECO'd layout.
+     - minor
+     - It runs on release 2.1's RTL copy; the netlist rests on the
+       equivalence proof.
+     - ``make w21-checks`` (four-state); sign-off ``equiv`` and ``rtl``.
+   * - E6
+     - Two rows of the interface's table of requests that can meet say that
+       only ``rst_n`` clears the sticky bits, against the new clear.
+     - minor
+     - Those rows now say which release they hold for, and release 2.1 has
+       its own rows.
+     - Reading of ``doc/interface.rst`` against the status_clear case.
+   * - E7
+     - The change pointed to review rows that it did not name.
+     - minor
+     - The rows are named E1 to E7 here.
+     - None needed.

@@ -19,6 +19,19 @@ cells for metal-only changes, laid out anew in the same die and pins.
 
 ## Status
 
+**Release 2.1, DESKEW_STATUS write-1-to-clear as a metal-only change: not
+signed off.** `make w21` rewires 40 spare cells of release 2.0's final
+database (no cell added, moved or resized; 97 nets rerouted on M5 and below,
+M6 to M9 unchanged) and signs off `signoff/ozona_trg_w128_eco.toml`. Its
+first whole run passed equivalence, frozen (base layers and M6 to M9),
+timing (+15.6 ps setup at SS, +9.7 ps hold at FF), DRC, LVS and the other
+physical checks, and failed only on the bench, because release 2.1's cases
+are not yet in `derivative/eco/bench.patch`; `signoff/pending` lists it
+([runs/2026-12-22-w21-eco.rst](runs/2026-12-22-w21-eco.rst)). The project's
+checks on the ECO'd layout passed. The specification and interface pages do
+not yet describe the clear. control_tb's 39 listed failures are fixed at
+their cause ([runs/2026-12-22-control-tb.rst](runs/2026-12-22-control-tb.rst)).
+
 **Release 2.0, the 256x128 derivative: SIGNOFF PASS** (w128-2, the layout of
 f5b1709; see [doc/release-2.0.rst](doc/release-2.0.rst)). The whole sign-off
 of `signoff/ozona_trg_w128.toml` with `--record` gave SIGNOFF PASS in func
@@ -133,15 +146,10 @@ Open, and not covered by the sign-off:
   ECO'd layout checked 232 of the die's 238 windows, all clean. The
   other 6 came up in no seed that was tried and stay unchecked
   ([runs/2026-12-21-eco-release-1.1.rst](runs/2026-12-21-eco-release-1.1.rst)).
-- `control_tb` fails 39 checks on release 1.0's RTL and on the patched copy
-  alike: 34 address matchers 6 and 7, which a build with MATCHERS = 6 does
-  not have, and 5 check divider phases against a rule that the specification
-  changed for a div_sync during reset. `make eco-unit-benches` (patched copy)
-  and `make eco-unit-benches-release` (release 1.0) run all seven unit
-  testbenches, 22 runs with every deskew and trigger test, and require
-  exactly these failures, listed in `eco/unit_misses.txt`. The other six
-  benches pass, and the trigger bench's three tests of bad input fire their
-  RTL assertions. No unit testbench checks the overflow bits.
+- `control_tb`'s 39 failures were fixed in the bench at their cause (its
+  matcher accesses follow MATCHERS, its divider checks the specification's
+  rule for a div_sync during reset), and no unit check fails now
+  ([runs/2026-12-22-control-tb.rst](runs/2026-12-22-control-tb.rst)).
 - The SRAM timing views are typical only, so every path through an SRAM is an
   estimate with a 10% derate.
 - Hold at FF has about 10 ps of margin, and clk_samp 9.3 ps under its
@@ -181,7 +189,7 @@ Open for release 2.0, the derivative:
 - The open items of releases 1.1 and 1.2 hold for the derivative's function:
   the radix-5 demapping, the three mutant survivors that change no port, the
   zero-delay view of same-edge crossings, overflow simulated in programmed
-  mode only, and `control_tb`'s 39 listed failures.
+  mode only.
 
 Open for release 1.2, the grade:
 
@@ -202,7 +210,7 @@ Open for release 1.2, the grade:
 - Release 1.1's open items hold for the grade's function: the radix-5
   demapping, the three mutant survivors that change no port, the zero-delay
   view of same-edge crossings, overflow simulated in programmed mode only,
-  and `control_tb`'s 39 listed failures. The grade's scan chains hold every
+  The grade's scan chains hold every
   flop but the divider and the reset synchronizers, the three overflow flops
   included.
 
