@@ -37,10 +37,11 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # What CI runs on every landing: release 1.0, release 1.1's patched copy, the 1.25 GHz
-# grade's bench and the 256x128 derivative. The grade's placement, early run and
-# equivalence proof left CI for the derivative's, to keep it near 20 minutes; make
-# signoff still runs them.
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w128-early w128-equiv
+# grade's bench, the 256x128 derivative's bench and placement, and release 2.1's cases,
+# unit benches, failing case and bench. The grade's placement, early run and equivalence
+# proof, and then the derivative's early run and equivalence proof, left CI to keep it near
+# 20 minutes; make signoff still runs them.
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w21-cases-check w21-unit-benches w21-failing-case w21-bench
 
 # Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
 # the views, the project's own checks on its final design and the sign-off command; then
@@ -56,7 +57,7 @@ signoff: final gds views latency-table abstract-check abstract-check-bad picture
 	$(MAKE) worst-paths
 	$(MAKE) eco-signoff
 	$(MAKE) grade-early grade-equiv grade-signoff
-	$(MAKE) w128-signoff
+	$(MAKE) w128-early w128-equiv w128-signoff
 	$(MAKE) w21-signoff
 
 # Scan shift and four-state reset simulations

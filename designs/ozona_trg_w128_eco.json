@@ -77,7 +77,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/eco"
+      "tests/cases/eco",
+      "tests/cases/w21"
     ],
     "seconds": 40,
     "plusargs": [
@@ -92,8 +93,7 @@
       "+test=sync_loss",
       "+test=skew",
       "+test=latency",
-      "+test=review_cases",
-      "+test=status_clear"
+      "+test=review_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,10 +11,10 @@ read over a record stream or over AHB. The block is built in ASAP7 at
 level ``ozona_trg``. Release 1.2 is the same design as a 1.25 GHz grade,
 and release 2.0 is that grade with each bank of the decode table in one
 memory of 128-bit words instead of two of 64, which nothing at the ports or
-registers shows. Every figure here in clock cycles or samples holds for both
-grades, and a
-rate in Gsym/s scales with the clock (4.0 Gsym/s at 1.0625 GHz is 4.70 at
-1.25 GHz).
+registers shows. Release 2.1 is release 2.0 with a metal-only change that lets
+a write clear the sticky status bits, and with an ID of its own. Every figure
+here in clock cycles or samples holds for both grades, and a rate in Gsym/s
+scales with the clock (4.0 Gsym/s at 1.0625 GHz is 4.70 at 1.25 GHz).
 
 This page is the behaviour that the reference model and the testbench check.
 The ports and registers are in :doc:`interface`, the floorplan and clocking in
@@ -260,8 +260,37 @@ not count toward bit 119 of the packet's record, a dropped loss event does not
 cut the packet, and a dropped sync word is treated as a sync word that the
 trio never gave, as the lane merge below describes. Deskew acquisition takes
 its sync words beside the queue, so it still sees a dropped sync word. The
-overflow bit tells software that records written since the last ``rst_n`` may
-be wrong in this way.
+overflow bit tells software that records written since the last ``rst_n``, or
+in release 2.1 since the bit was last cleared, may be wrong in this way.
+
+Sticky status bits
+~~~~~~~~~~~~~~~~~~
+
+The out-of-range flag (bit 25 of ``DESKEW_STATUS``), the alignment error flag
+(bit 26) and the queue overflow bits of trios 0, 1 and 2 (bits 27, 28 and 29)
+stay set once their cause has set them. Up to release 2.0 only ``rst_n``
+clears them. In release 2.1 a write of ``DESKEW_STATUS`` also clears each of
+these bits that is written with 1 and leaves a bit written with 0 as it is.
+
+The clear acts in the clk_qtr cycle in which the register block performs the
+write, and a cause of the same bit in that cycle wins, so no event is lost.
+Bits 25 and 26 are clk_qtr registers of the register block and change at the
+clk_qtr edge that ends the write's cycle. Bits 27 to 29 are the overflow flags
+of the trios' event queues, clk_half registers that the clk_half reset clears.
+The write's clk_qtr cycle holds two rising clk_half edges, the one in its
+middle and the one that ends it, and the overflow flags take the clear only at
+the middle edge. A drop at the middle edge or at the edge that ends the cycle
+therefore leaves the bit set, while a drop at the edge that starts the cycle,
+or earlier, is cleared.
+
+The middle edge is told apart by the deskew writer's half-slot phase, which
+restarts with the time base. When ``div_sync`` restarts the time base in two
+clk_qtr cycles in a row, that phase is inverted at the clk_qtr edge that ends
+the second restart's cycle. A clear written in the cycle that ends at that edge
+then acts at both of its clk_half edges, so a drop at its middle edge can be
+cleared, and a clear written in the cycle that starts there is not taken by
+the queue bits, which stay set. Bits 25 and 26 are not affected. Restarts in
+two cycles in a row need two ``div_sync`` pulses a few clk_samp cycles apart.
 
 Lane merge and packet order
 ---------------------------
@@ -411,3 +440,16 @@ not done at all.
 
 The divider and the replica phase counter have no reset. ``div_sync`` alone
 sets their phase, so the phase survives every reset.
+
+In release 2.1 the clear of the sticky status bits meets the resets as follows.
+``rst_n`` clears the bits together with everything else. The clk_half reset
+that clears the queue overflow flags is not a separate reset. It is asserted
+with ``rst_n`` and released after the clk_qtr domain leaves reset. No clear can
+reach a flag that is held in reset, because the bridge stays in reset until the
+clk_samp domain has left reset as well. ``hresetn`` alone leaves the bits as
+they are. A write that is answered ERROR while ``hresetn`` is asserted clears
+nothing, and a clear in flight when ``hresetn`` falls clears its bits only if
+it completes. A clear in the first hclk cycles after either reset ends follows
+the rule for any access. It is answered ERROR and changes nothing before the
+bridge is ready, and once the bridge is ready it is taken and acts as any
+clear. After ``rst_n`` the bits are already clear.

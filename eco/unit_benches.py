@@ -78,8 +78,8 @@ def judge(args, bench, expected, log, status, listed):
 
     if expected.startswith("assert:"):
         assertion = expected.split(":", 1)[1]
+        # an assertion with its own message is known by its scope line alone
         fired = [i for i, line in enumerate(lines) if line.startswith(args.error_prefix)
-                 and args.assertion_message in line
                  and any(re.search(rf"{re.escape(args.scope_label)}\s*\S*\.{assertion}$", later)
                          for later in lines[i + 1:i + 3])]
         if fired:
@@ -101,11 +101,13 @@ def main():
     parser.add_argument("--cells", nargs="*", default=[])
     parser.add_argument("--simulate", required=True, help="command with {files} and {top}")
     parser.add_argument("--error-prefix", required=True)
-    parser.add_argument("--assertion-message", required=True)
     parser.add_argument("--scope-label", required=True)
     parser.add_argument("--listed", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--also", nargs="*", default=[], metavar="BENCH:TEST:OUTCOME",
+                        help="further runs of this copy's own benches, TEST empty for none")
+    parser.add_argument("--only", nargs="*", help="only the runs of these benches")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -116,15 +118,27 @@ def main():
             bench, message = line.rstrip("\n").split(": ", 1)
             listed.setdefault(bench, []).append(message)
 
+    runs = list(RUNS)
+    for entry in args.also:
+        fields = entry.split(":", 2)
+        if len(fields) != 3 or not fields[0] or not fields[2]:
+            sys.exit(f"--also {entry}: not BENCH:TEST:OUTCOME")
+        runs.append((fields[0], fields[1] or None, fields[2]))
+    if args.only is not None:
+        runs = [entry for entry in runs if entry[0] in args.only]
+        missing = set(args.only) - {entry[0] for entry in runs}
+        if missing:
+            sys.exit(f"--only names benches with no run: {sorted(missing)}")
+
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda entry: run(args, entry[0], entry[1]), RUNS))
+        results = list(pool.map(lambda entry: run(args, entry[0], entry[1]), runs))
 
     failures = 0
-    for (bench, test, expected), (name, log, status) in zip(RUNS, results):
+    for (bench, test, expected), (name, log, status) in zip(runs, results):
         ok, text = judge(args, bench, expected, log, status, listed)
         print(f"{'PASS' if ok else 'FAIL'} {name:22} {expected:30} {text}")
         failures += not ok
-    print(f"{len(RUNS) - failures} of {len(RUNS)} unit runs as expected")
+    print(f"{len(runs) - failures} of {len(runs)} unit runs as expected")
     sys.exit(1 if failures else 0)
 
 

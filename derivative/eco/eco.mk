@@ -59,13 +59,15 @@ w21-synth: $(W21_TREE)/ready
 # The metal-only change on release 2.0's final database, in three router sessions and a
 # splice: spare cells rewired, changed nets routed on M5 and below beside every other
 # net held, their wiring put into the patched DEF, and the final database read back.
-# $(call w21_session,SCRIPT,LOG) runs a router session in the tree
+# $(call w21_session,SCRIPT,LOG) runs a router session in the tree. Release 2.0's final
+# database comes from w128-final, which does nothing when it is up to date, so make w21
+# also runs alone from an empty build folder.
 W21_STAGE_FILES := derivative/eco/spare_patch.tcl derivative/eco/spare_eco.tcl derivative/eco/spare_route.tcl \
 	derivative/eco/splice.py derivative/eco/spare_final.tcl flow/settings.tcl tools/tools.mk
 w21_session = ( cd $(W21_TREE) && ECO_OUT=$(CURDIR)/$(W21_ECO) ECO_START=$(CURDIR)/$(W128_FLOW)/final.odb \
 	$(call route_stage,$(1)) ) > $(W21_ECO)/$(2) 2>&1 || { tail -30 $(W21_ECO)/$(2); exit 1; }
 
-$(W21_ECO)/eco.stamp: $(W21_TREE)/ready $(W128_FLOW)/final.odb $(W21_STAGE_FILES) flow_always
+$(W21_ECO)/eco.stamp: $(W21_TREE)/ready w128-final $(W21_STAGE_FILES) flow_always
 	$(call flow_stamp,$@,$(W128_FLOW)/final.def $(W21_STAGE_FILES) $(W21_TREE)/flow/settings.tcl)
 
 $(W21_FLOW)/15_final.odb: $(W21_ECO)/eco.stamp
@@ -82,8 +84,9 @@ $(W21_FLOW)/15_final.odb: $(W21_ECO)/eco.stamp
 
 w21-eco: $(W21_FLOW)/15_final.odb
 
-# Timing, GDS and layout checks of the final database, by the release flow in the tree
-w21-final: w21-eco
+# Timing, GDS and layout checks of the final database, by the release flow in the tree. The
+# checks read the synthesized netlist of the patched RTL.
+w21-final: w21-eco w21-synth
 	$(w21_make) build/flow/15_final.timing build/flow/final.gds layout-checks
 
 # The project's own checks on the ECO'd layout. The four-state run takes the tree's RTL,
@@ -120,3 +123,106 @@ w21-signoff: w21-checks w21-views
 	$(w21_make) worst-paths SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/ozona_trg_w128_eco/parasitics
 
 w21: w21-signoff
+.PHONY: w21-cases w21-cases-check w21-unit-benches w21-failing-case w21-mutants
+
+# Release 2.1's cases, written by the copy's generator from its model, whose unit tests run
+# first in the check. A case that comes out the same as release 1.1's is read from release
+# 1.1's folder, so tests/cases/w21 holds only those that differ: the reads of ID, the review
+# run with the clear sequence, and the clear case of the failing-case run.
+W21_CASES := tests/cases/w21
+W21_CASES_BUILD := $(W21_DIR)/cases
+w21_generate = rm -rf $(W21_CASES_BUILD) && cd $(W21_TREE) && $(PYTHON) tests/cases/generate.py \
+	--out $(CURDIR)/$(W21_CASES_BUILD) > $(CURDIR)/$(W21_DIR)/cases.log || { tail -5 $(CURDIR)/$(W21_DIR)/cases.log; exit 1; }
+
+w21-cases: $(W21_TREE)/ready
+	$(w21_generate)
+	mkdir -p $(W21_CASES)
+	for folder in $(W21_CASES_BUILD)/*/; do \
+		name=$$(basename $$folder); rm -rf $(W21_CASES)/$$name; \
+		diff -rq $$folder $(ECO_CASES)/$$name > /dev/null 2>&1 || cp -r $$folder $(W21_CASES)/$$name || exit 1; \
+	done
+	ls $(W21_CASES)
+
+w21-cases-check: $(W21_TREE)/ready
+	cd $(W21_TREE) && $(PYTHON) -m pytest -q model/test_model.py
+	$(w21_generate)
+	for folder in $(W21_CASES)/*/; do \
+		test -d $(W21_CASES_BUILD)/$$(basename $$folder) || { echo "$$folder: not a case of the generator"; exit 1; }; \
+	done
+	for folder in $(W21_CASES_BUILD)/*/; do \
+		name=$$(basename $$folder); \
+		if [ -d $(W21_CASES)/$$name ]; then \
+			diff -rq $$folder $(W21_CASES)/$$name || exit 1; \
+			if diff -rq $(W21_CASES)/$$name $(ECO_CASES)/$$name > /dev/null 2>&1; then \
+				echo "$(W21_CASES)/$$name: the same as release 1.1's"; exit 1; \
+			fi; \
+		else \
+			diff -rq $$folder $(ECO_CASES)/$$name || exit 1; \
+		fi; \
+	done
+	@echo "release 2.1's cases are the generator's"
+
+# Every unit testbench on the copy, and the copy's own: the event queue's clear at the middle
+# clk_half edge and the register block's status bits
+W21_UNIT_DIR := $(W21_DIR)/unit
+W21_UNIT_RUNS := event_queue::pass registers_status::pass
+w21-unit-benches: $(W21_TREE)/ready unit-lists
+	rm -rf $(W21_UNIT_DIR)
+	$(call eco_unit_run,$(W21_TREE),eco/unit_misses.txt,$(W21_UNIT_DIR)) --also $(W21_UNIT_RUNS)
+
+# The bench of the copy on an RTL folder, with the cell and memory models:
+# $(call w21_files,RTL_FOLDER,FILE_LIST)
+w21_files = { sed -n "s|^ *\"$(W21_TREE)/rtl/\([a-z0-9_]*\.sv\)\",\{0,1\}\$$|$(1)/\1|p" designs/ozona_trg_w128_eco.json; \
+	ls $(UNIT_DIR)/cells/L_*.v macros/*.sv; echo $(W21_TREE)/tb/ozona_tb.sv; } > $(2) && \
+	test $$(grep -c '/ozona_[a-z0-9_]*\.sv$$' $(2)) -ge 40
+# $(call w21_status_clear,FILE_LIST,LOG)
+w21_status_clear = $(call simulate,$(1),ozona_tb,1) +test=status_clear +keep_going +period_ns=$(W128_PERIOD_NS) \
+	> $(2) 2>&1
+
+# The failing case: release 2.0's RTL under the status_clear run must fail, on the reads of
+# DESKEW_STATUS only, and release 2.1's must pass it
+W21_BEFORE_DIR := $(W21_DIR)/before
+W21_AFTER_DIR := $(W21_DIR)/after
+w21-failing-case: $(W21_TREE)/ready unit-lists
+	rm -rf $(W21_BEFORE_DIR) $(W21_AFTER_DIR)
+	mkdir -p $(W21_BEFORE_DIR) $(W21_AFTER_DIR)
+	$(call w21_files,$(W128_TREE)/rtl,$(W21_BEFORE_DIR)/files.f)
+	$(call w21_status_clear,$(W21_BEFORE_DIR)/files.f,$(W21_BEFORE_DIR)/sim.log) || true
+	grep -E '^FAIL |failed checks' $(W21_BEFORE_DIR)/sim.log | head -20
+	grep -qx 'BENCH FAIL' $(W21_BEFORE_DIR)/sim.log
+	grep -q '^FAIL .*AHB read 000c ' $(W21_BEFORE_DIR)/sim.log
+	! grep -E '^FAIL ' $(W21_BEFORE_DIR)/sim.log | grep -v 'AHB read 000c '
+	$(call w21_files,$(W21_TREE)/rtl,$(W21_AFTER_DIR)/files.f)
+	$(call w21_status_clear,$(W21_AFTER_DIR)/files.f,$(W21_AFTER_DIR)/sim.log)
+	grep -qx 'BENCH PASS' $(W21_AFTER_DIR)/sim.log
+	! grep -q '^FAIL ' $(W21_AFTER_DIR)/sim.log
+	@echo "status_clear fails on release 2.0's RTL and passes on release 2.1's"
+
+# Mutants of release 2.1's change: each patch of tests/cases/mutants_w21 goes on a copy of the
+# copy's RTL. The status_clear run and the copy's own unit benches must not all pass on it.
+W21_MUTANTS := $(sort $(wildcard tests/cases/mutants_w21/*.patch))
+W21_MUTANT_DIR := $(W21_DIR)/mutants
+w21-mutants: $(W21_TREE)/ready unit-lists
+	test -n "$(W21_MUTANTS)"
+	rm -rf $(W21_MUTANT_DIR)
+	survivors=0; \
+	for mutant in $(W21_MUTANTS); do \
+		name=$$(basename $$mutant .patch); folder=$(W21_MUTANT_DIR)/$$name; \
+		mkdir -p $$folder/tree/tb && cp -r $(W21_TREE)/rtl $$folder/tree/rtl && cp -r $(W21_TREE)/tb/unit $$folder/tree/tb/ \
+			&& patch -s -p1 -d $$folder/tree < $$mutant || exit 1; \
+		$(call w21_files,$$folder/tree/rtl,$$folder/files.f) || exit 1; \
+		$(call w21_status_clear,$$folder/files.f,$$folder/sim.log) || true; \
+		$(call eco_unit_run,$$folder/tree,eco/unit_misses.txt,$$folder/unit) --also $(W21_UNIT_RUNS) \
+			--only event_queue registers_status > $$folder/unit.txt 2>&1 || true; \
+		if ! grep -qx 'BENCH PASS' $$folder/sim.log && ! grep -qx 'BENCH FAIL' $$folder/sim.log; then \
+			echo "NO RESULT $$name"; tail -5 $$folder/sim.log; exit 1; \
+		fi; \
+		grep -q ' unit runs as expected$$' $$folder/unit.txt || { echo "NO RESULT $$name"; tail -5 $$folder/unit.txt; exit 1; }; \
+		caught=$$({ grep -m1 -E '^FAIL |^$(SIM_ERROR_PREFIX)' $$folder/sim.log; grep -m1 '^FAIL ' $$folder/unit.txt; } || true); \
+		if [ -n "$$caught" ]; then \
+			echo "KILLED $$name: $$(echo "$$caught" | head -1)"; \
+		else \
+			echo "SURVIVED $$name"; survivors=$$((survivors + 1)); \
+		fi; \
+	done; \
+	test $$survivors = 0

@@ -8,15 +8,16 @@
    output ozona_pkg::merge_word_t [8:0]  merge_word,
    output ozona_pkg::merge_start_t       merge_start,
    output logic                          merge_lost,
-@@ -92,6 +93,7 @@
+@@ -92,6 +93,8 @@
      logic [6:0]         ram_raddr;
      logic [63:0]        ram_rdata;
      logic               push;
 +    logic               row_high;
++    logic               clear_edge;
      deskew_event_t      push_event;
      logic [WIDTH-1:0]   push_entry;
      logic [1:0]         pop_count;
-@@ -114,7 +116,8 @@
+@@ -114,7 +117,8 @@
        .ram_wmask  (ram_wmask),
        .push_valid (push),
        .push_event (push_event),
@@ -26,15 +27,29 @@
      );
  
      ozona_deskew_ram u_ram (
-@@ -140,6 +143,8 @@
+@@ -140,11 +144,22 @@
        .rst_qtr    (rst_qtr),
        .flush      (queue_flush),
        .pop_count  (pop_count),
 +      .clear      (queue_clear[trio]),
-+      .clear_edge (!row_high),
++      .clear_edge (clear_edge),
        .head_valid (head_valid),
        .head_entry (head_entry),
        .overflow   (queue_overflow[trio])
+     );
+ 
++    // The queue takes a clear where clear_edge is high, which is the middle clk_half edge of
++    // a clk_qtr cycle. The half-slot phase restarts with the time base, and after restarts in
++    // two clk_qtr cycles in a row clear_edge is high at one clk_qtr edge, so the check rests
++    // in the cycle after a restart.
++    assign clear_edge = !row_high;
++
++    clear_edge_phase: assert property (@(posedge clk_qtr) disable iff (rst_qtr) restart_qtr || !clear_edge)
++      else $error("event queue clear_edge high at a clk_qtr edge");
++
+     assign push_entry = push_event[$bits(deskew_event_t)-1 -: WIDTH];
+ 
+     always_comb begin
 --- a/rtl/ozona_deskew_writer.sv
 +++ b/rtl/ozona_deskew_writer.sv
 @@ -18,7 +18,8 @@
@@ -66,7 +81,7 @@
    output logic [1:0]            head_valid,
    output logic [1:0][WIDTH-1:0] head_entry,
    output logic                  overflow
-@@ -51,16 +53,27 @@
+@@ -51,13 +53,19 @@
    // largest delay of 100 rows, and dense code errors can fill the queue.
  
    // A one-cycle drop pulse loaded at a clk_qtr edge would be gone before the next one, so the
@@ -88,14 +103,6 @@
      end
    end
  
-+  // clear_edge is low in the second half of every clk_qtr cycle, so it reads low at each
-+  // clk_qtr edge
-+  clear_edge_phase: assert property (@(posedge clk_qtr) disable iff (rst_qtr) !clear_edge)
-+    else $error("event queue clear_edge high at a clk_qtr edge");
-+
-   // Read side. The two heads are clk_qtr registers, loaded for the cycle's read pointer
-   // after this cycle's pops. An entry of own cycle k is in the queue from the clk_half edge
-   // in the middle of clk_qtr cycle k + 5 at the latest, so the heads show it by cycle k + 6,
 --- a/rtl/ozona_registers.sv
 +++ b/rtl/ozona_registers.sv
 @@ -22,6 +22,7 @@
