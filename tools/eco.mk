@@ -4,8 +4,6 @@
 sat_solver = eqcheck sat
 
 # Lines of the simulator's log that eco/unit_benches.py reads: an error begins with
-# SIM_ERROR_PREFIX, a failed assertion's error holds SIM_ASSERTION_FAILED, and the next
-# line names the assertion after SIM_SCOPE_LABEL.
+# SIM_ERROR_PREFIX, and for a failed assertion the next line names it after SIM_SCOPE_LABEL.
 SIM_ERROR_PREFIX := ERROR:
-SIM_ASSERTION_FAILED := concurrent assertion failed
 SIM_SCOPE_LABEL := Scope:
