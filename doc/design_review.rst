@@ -574,10 +574,18 @@ The ECO's run record answers the first two.
        writer's ``stage2_high`` flop, an existing clk_half register that is
        low in the first half of every clk_qtr cycle, so a drop at either edge
        is kept. The specification states the edge, and an assertion in the
-       queue checks the phase at every clk_qtr edge.
-     - The status_clear case with a drop at each edge of the write's cycle;
-       the crossing check times the new clk_qtr to clk_half path with no
-       exception (+587.5 ps setup at SS, +30.0 ps hold at FF).
+       deskew unit checks the phase at every clk_qtr edge but the one after a
+       time base restart. Two restarts in two clk_qtr cycles in a row invert
+       the phase at one edge, which the specification also states.
+     - ``event_queue_tb`` (``make w21-unit-benches``) puts a drop at each
+       edge around the clear's cycle and checks the flag at every clk_half
+       edge. At the ports, the status_clear sequence moves the write across
+       a drop, and the model leaves the bit unchecked where the ports do not
+       tell the write's clk_qtr cycle. The mutants that clear at both edges,
+       at the closing edge or before the set are caught (``make
+       w21-mutants``). The crossing check times the new clk_qtr to clk_half
+       paths with no exception, +616.1 ps setup at SS and +85.4 ps hold at
+       FF through the spares.
    * - E2
      - Releases 1.1, 1.2 and 2.0 sign off with release 1.1's patched bench and
        model (ID 0x4F5A0101). Release 2.1's cases, model and ID in ``tb/`` or
@@ -625,7 +633,8 @@ The ECO's run record answers the first two.
      - minor
      - Those rows now say which release they hold for, and release 2.1 has
        its own rows.
-     - Reading of ``doc/interface.rst`` against the status_clear case.
+     - Reading of ``doc/interface.rst`` and ``doc/specification.rst``
+       against the status_clear sequence and the model.
    * - E7
      - The change pointed to review rows that it did not name.
      - minor

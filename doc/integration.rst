@@ -264,6 +264,42 @@ What changes for the top level:
 ``make w128-views`` builds the derivative's hand-off set into
 ``build/w128/tree/build/views``, with the same views as above.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one metal-only change. Bits 25, 26 and 29:27
+of DESKEW_STATUS are write-1-to-clear (see the specification, Sticky status
+bits), and ID reads 0x4F5A0102. Every other register, port and cycle is
+release 2.0's. The change rewires 40 spare cells of release 2.0's final
+database. No cell is added, removed, moved or resized, so the base layers are
+release 2.0's, and the wiring of M6 to M9 and their vias is unchanged too.
+
+What changes for the top level:
+
+- Nothing at the pins. Die, pins, pin shapes, pin order, LEF and the port
+  budgets are release 2.0's, and the pin table above is the same file.
+- Software can clear the sticky status bits without a block reset. Firmware
+  that read these bits as cleared only by ``rst_n`` must write 1 to the bits
+  it has handled. A write of 0 to them changes nothing, as before.
+- Only metal and via masks from M1 to M5 can differ from release 2.0's, with
+  the routing of the 97 changed nets. M6 to M9 and V5 to V9 are held to
+  release 2.0's by the sign-off's frozen table.
+- The used spares are connected as the patch table below says. They are
+  gates only, so the scan chains are release 2.0's.
+
+.. include:: eco-2.1.inc.rst
+
+- The spares that are left, by ninth of the core:
+
+.. include:: spares-2.1.inc.rst
+
+- The clock insertion delays, measured again on the changed layout:
+
+.. include:: latency-2.1.inc.rst
+
+``make w21-views`` builds release 2.1's hand-off set into
+``build/w21/tree/build/views``, with the same views as above.
+
 Power and IR drop
 -----------------
 

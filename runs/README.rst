@@ -211,6 +211,25 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - as w128-2, 64.9%
+   * - w21-1
+     - dadf742, release 2.0's final database with 40 spares rewired
+     - metal-only change to GDS; whole sign-off: every check passed but the
+       bench and those that rest on it (release 2.1's cases unfinished)
+     - sign-off +15.6
+     - 0
+     - sign-off +9.7
+     - not routed globally (97 nets routed beside held nets)
+     - 0
+     - 63,809 cells, 64.9%
+   * - w21-2
+     - the layout of dadf742 with the bench of the release 2.1 commit
+     - whole sign-off with ``--record``: PASS, 29 checks
+     - sign-off +15.6
+     - 0
+     - sign-off +9.7
+     - not routed globally
+     - 0
+     - as w21-1, 64.9%
 
 Release runs and CI rehearsals
 ------------------------------
@@ -219,34 +238,34 @@ Each release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
 of the release commit with ``build/`` empty, and each rehearsal is ``.ci/run``
 in a fresh clone with an empty HOME.
 
-============ ======== ======================================== ==========
-Commit       Run      Result                                   Time
-============ ======== ======================================== ==========
-7319cfd      release  SIGNOFF PASS ``ozona_trg``, 29 checks    66 min
-7319cfd      CI       passed                                   21 min
-2364f3a      release  SIGNOFF PASS ``ozona_trg``, 29 checks,   83 min
+============ ======== ============================================== ==========
+Commit       Run      Result                                         Time
+============ ======== ============================================== ==========
+7319cfd      release  SIGNOFF PASS ``ozona_trg``, 29 checks          66 min
+7319cfd      CI       passed                                         21 min
+2364f3a      release  SIGNOFF PASS ``ozona_trg``, 29 checks,         83 min
                       and ``ozona_trg_eco``, 30 checks
-2364f3a      CI       passed                                   15.6 min
-e93de29      CI       passed, the unit-testbench runs included  11.7 min
-85d7935      CI       passed, the grade's bench, placement,     24.9 min
+2364f3a      CI       passed                                         15.6 min
+e93de29      CI       passed, the unit-testbench runs included       11.7 min
+85d7935      CI       passed, the grade's bench, placement,          24.9 min
                       early run and equivalence included
-4cd3be0      release  stopped after ``ozona_trg`` passed (29    50 min
+4cd3be0      release  stopped after ``ozona_trg`` passed (29         50 min
                       checks): the ECO's copy of the project
                       had no link to grade/
-f2ba862      release  the same clone at f2ba862, ``make          98 min
+f2ba862      release  the same clone at f2ba862, ``make              98 min
                       eco-signoff grade-signoff``: SIGNOFF
                       PASS ``ozona_trg_eco`` (30 checks) and
                       ``ozona_trg_1250`` (30 checks)
-b6936a5      CI       passed, on an otherwise idle machine      20.5 min
-4d93172      release  SIGNOFF PASS ``ozona_trg`` (28 checks),   141 min
+b6936a5      CI       passed, on an otherwise idle machine           20.5 min
+4d93172      release  SIGNOFF PASS ``ozona_trg`` (28 checks),        141 min
                       ``ozona_trg_eco`` (29), ``ozona_trg_1250``
                       (30) and ``ozona_trg_w128`` (30)
-4d93172      CI       passed, the derivative's bench,           21.3 min
+4d93172      CI       passed, the derivative's bench,                21.3 min
                       placement, early run and equivalence
                       and the spare check's bad case
                       included, beside the release run
-585d04a      CI       passed, on an otherwise idle machine      22.0 min
-============ ======== ======================================== ==========
+585d04a      CI       passed, on an otherwise idle machine           22.0 min
+============ ======== ============================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are
 upper figures. The release run of release 1.2 went in two steps: the fresh
@@ -314,7 +333,11 @@ Records
 - :doc:`2026-12-22-control-tb`: control_tb's matcher accesses taken from
   MATCHERS and its divider checks after a div_sync in reset, which cleared the
   39 listed failures of the unit testbench runs.
+- :doc:`2026-12-22-w21-eco`: release 2.1's metal-only change, its routing
+  beside held nets, its testbench and its sign-off, with the worst paths
+  through the used spares.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
-eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``) and of w128-2
-(``ozona_trg_w128``), each written by its whole sign-off with ``--record``.
+eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2
+(``ozona_trg_w128``) and of w21-2 (``ozona_trg_w128_eco``), each written by
+its whole sign-off with ``--record``.

@@ -67,3 +67,20 @@ ozona_trg_w128,setup_slack_ns,0.013708
 ozona_trg_w128,synth_cells,55065
 ozona_trg_w128,timed_endpoints,60172
 ozona_trg_w128,wire_length_um,433087
+ozona_trg_w128_eco,bench_cycles,46649
+ozona_trg_w128_eco,bench_decoded_gsym_s,4.8864
+ozona_trg_w128_eco,bench_lost_packets,0
+ozona_trg_w128_eco,bench_stream_gap_cycles,0
+ozona_trg_w128_eco,cell_area_um2,9468.09
+ozona_trg_w128_eco,core_area_um2,20370
+ozona_trg_w128_eco,die_area_um2,21629.7
+ozona_trg_w128_eco,excepted_endpoints,190
+ozona_trg_w128_eco,exceptions,9
+ozona_trg_w128_eco,hold_slack_ns,0.009662
+ozona_trg_w128_eco,max_delays_ns,3.2
+ozona_trg_w128_eco,period_ns,0.8
+ozona_trg_w128_eco,power_mw,51.9966
+ozona_trg_w128_eco,setup_slack_ns,0.015573
+ozona_trg_w128_eco,synth_cells,55263
+ozona_trg_w128_eco,timed_endpoints,60172
+ozona_trg_w128_eco,wire_length_um,434375

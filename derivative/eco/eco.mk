@@ -120,7 +120,24 @@ w21-views: w21-final
 
 w21-signoff: w21-checks w21-views
 	signoff run $(W21_CONFIG) $(SIGNOFF_FLAGS)
-	$(w21_make) worst-paths SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/ozona_trg_w128_eco/parasitics
+	$(w21_make) worst-paths SIGNOFF_PARASITICS=$(W21_PARASITICS)
+	$(MAKE) w21-spare-paths
+
+# The worst paths through the used spares by clock pair, setup at SS and hold at FF, with the
+# sign-off's parasitics
+W21_PARASITICS := $(CURDIR)/build/signoff/ozona_trg_w128_eco/parasitics
+W21_SPARE_PATHS := $(W21_DIR)/spare_paths
+.PHONY: w21-spare-paths
+w21-spare-paths:
+	rm -rf $(W21_SPARE_PATHS)
+	mkdir -p $(W21_SPARE_PATHS)
+	for corner in SS FF; do \
+		test -f $(W21_PARASITICS)/$$corner.spef || { echo "no $(W21_PARASITICS)/$$corner.spef"; exit 1; }; \
+		( cd $(W21_TREE) && PATHS_CORNER=$$corner PATHS_SPEF=$(W21_PARASITICS)/$$corner.spef \
+			PATHS_OUT=$(CURDIR)/$(W21_SPARE_PATHS)/$$corner.txt $(call route_stage,derivative/eco/spare_paths.tcl) ) \
+			> $(W21_SPARE_PATHS)/$$corner.log 2>&1 || { tail -20 $(W21_SPARE_PATHS)/$$corner.log; exit 1; }; \
+	done
+	grep -h -E '^== |^used |slack' $(W21_SPARE_PATHS)/SS.txt $(W21_SPARE_PATHS)/FF.txt
 
 w21: w21-signoff
 .PHONY: w21-cases w21-cases-check w21-unit-benches w21-failing-case w21-mutants

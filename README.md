@@ -13,24 +13,33 @@ an ECO on release 1.0's routed database. Release 1.2 is release 1.1's
 function as a 1.25 GHz grade (20 GS/s, 4.70 Gsym/s on every trio), laid out
 anew in release 1.0's die and pins. Release 2.0 is that grade with each bank
 of the decode table in one 256x128 SRAM (five SRAMs in all) and with spare
-cells for metal-only changes, laid out anew in the same die and pins.
+cells for metal-only changes, laid out anew in the same die and pins. Release 2.1 is release 2.0 with the sticky
+bits of DESKEW_STATUS made write-1-to-clear, as a metal-only change that
+rewires 40 of release 2.0's spare cells.
 
-![Layout of release 2.0: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east and the spare cell groups outlined in white](doc/layout-2.0.png)
+![Layout of release 2.1: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the spare cells that release 2.1 uses marked](doc/layout-2.1.png)
 
 ## Status
 
-**Release 2.1, DESKEW_STATUS write-1-to-clear as a metal-only change: not
-signed off.** `make w21` rewires 40 spare cells of release 2.0's final
-database (no cell added, moved or resized; 97 nets rerouted on M5 and below,
-M6 to M9 unchanged) and signs off `signoff/ozona_trg_w128_eco.toml`. Its
-first whole run passed equivalence, frozen (base layers and M6 to M9),
-timing (+15.6 ps setup at SS, +9.7 ps hold at FF), DRC, LVS and the other
-physical checks, and failed only on the bench, because release 2.1's cases
-are not yet in `derivative/eco/bench.patch`; `signoff/pending` lists it
-([runs/2026-12-22-w21-eco.rst](runs/2026-12-22-w21-eco.rst)). The project's
-checks on the ECO'd layout passed. The specification and interface pages do
-not yet describe the clear. control_tb's 39 listed failures are fixed at
-their cause ([runs/2026-12-22-control-tb.rst](runs/2026-12-22-control-tb.rst)).
+**Release 2.1, DESKEW_STATUS write-1-to-clear as a metal-only change:
+SIGNOFF PASS** (w21-2, the layout of dadf742, with the bench of the release
+commit; see [doc/release-2.1.rst](doc/release-2.1.rst)). The whole sign-off
+of `signoff/ozona_trg_w128_eco.toml` with `--record` gave SIGNOFF PASS in
+func and shift at clk_samp 800 ps, 29 checks passed, with antenna, rebuilt,
+levels, faults and record not applicable
+([runs/2026-12-22-w21-eco.rst](runs/2026-12-22-w21-eco.rst)). `make w21`
+rewires 40 spare cells of release 2.0's final database (no cell added,
+removed, moved or resized; 97 nets routed again on M5 and below) and signs
+it off; the frozen table holds every base layer and M6 to M9 with their vias
+to release 2.0's. Release 2.1's RTL is release 2.0's with
+`derivative/eco/rtl.patch`, and its testbench and model are release 1.1's
+with `derivative/eco/bench.patch`, which adds 2.1's cases
+(`tests/cases/w21`) and two unit testbenches. The clear case fails on
+release 2.0's RTL and passes on release 2.1's (`make w21-failing-case`),
+and all 11 mutants of the change are caught (`make w21-mutants`). The
+release 2.1 column of the table quotes w21-2. control_tb's 39 listed
+failures are fixed at their cause
+([runs/2026-12-22-control-tb.rst](runs/2026-12-22-control-tb.rst)).
 
 **Release 2.0, the 256x128 derivative: SIGNOFF PASS** (w128-2, the layout of
 f5b1709; see [doc/release-2.0.rst](doc/release-2.0.rst)). The whole sign-off
@@ -161,6 +170,29 @@ Open, and not covered by the sign-off:
   divided clocks' and the shift mode's are in the latency table of the views
   and the integration notes.
 
+Open for release 2.1, the metal-only change:
+
+- The queue bits take the clear at the clk_half edge that the deskew
+  writer's half-slot phase marks. When `div_sync` restarts the time base in
+  two clk_qtr cycles in a row, that phase is inverted at one clk_qtr edge, so
+  a clear in the cycle before can clear a drop at its middle edge and a clear
+  in the cycle after is not taken by the queue bits. The specification states
+  it, and the phase assertion rests in the cycle after a restart.
+- The top-level testbench sees only the ports, which do not tell in which
+  clk_qtr cycle a write lands. Where that decides a queue bit, the model
+  leaves the bit unchecked. The exact edge is checked by
+  `tb/unit/event_queue_tb.sv` and the set-over-clear rule of bits 25 and 26
+  by `tb/unit/registers_status_tb.sv`, both in release 2.1's copy (`make
+  w21-unit-benches`); the sign-off counts only the top-level bench.
+- The status_clear sequence moves the write across a drop in steps chosen
+  against the phase of hclk, and no port shows whether a step put the drop
+  at the middle or at the closing edge of the write's cycle.
+- DRC of release 2.1 rests on the whole run's own draw of windows; no further
+  `--seed` draws were run on its layout.
+- Hold at FF keeps release 2.0's +9.7 ps, and the new paths through the
+  spares have +85.4 ps of hold and +616.1 ps of setup, so no hold fix was
+  needed. Power and IR drop are estimates as for release 2.0.
+
 Open for release 2.0, the derivative:
 
 - Setup at SS has 13.7 ps of margin in sign-off and hold at FF 9.7 ps; the
@@ -216,38 +248,38 @@ Open for release 1.2, the grade:
 
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Source |
-|---|---|---|---|---|---|---|
-| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | as above |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | as above |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | whole sign-off goals and frozen |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
-| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | testbench queue_overflow, skew, review_cases |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | whole sign-off size, frozen |
-| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | whole sign-off goals |
-| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | whole sign-off and `--seed` draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | whole sign-off |
-| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | design |
-| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | `make spare-check` |
-| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | pass | pass | pass | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Source |
+|---|---|---|---|---|---|---|---|
+| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (the run's draw), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | whole sign-off |
+| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | design |
+| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | `make spare-check` |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -260,10 +292,11 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/`, the derivative's SDC by mode in `w128/` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
 | `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset, spare cells |
-| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2) and of the 256x128 derivative (release 2.0), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0) and of its metal-only change (release 2.1), the locked limits and the pending list |
 | `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
 | `grade/`, `designs/` | release 1.2: the grade's make rules and settings, and its design description |
 | `derivative/`, `designs/` | release 2.0: the memory patch, the derivative's make rules and settings, and its design description; `macros/` holds the 256x128's model |
+| `derivative/eco/`, `designs/` | release 2.1: the RTL and bench patches, the metal-only change's scripts (spare gate list, rewiring, routing beside held nets, splice) and make rules, and its design description; its cases are in `tests/cases/w21` and its mutants in `tests/cases/mutants_w21` |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -292,11 +325,14 @@ lock,design,bench` on the patched copy, runs every unit testbench on both
 RTL copies (failing on a mutant copy too), and shows release 1.0's RTL failing
 the overflow case. For the 1.25 GHz grade it runs `signoff run --only
 lock,design,bench` at 0.8 ns. For the 256x128 derivative it runs the same,
-the derivative's flow through global placement with the floorplan check, the
-early sign-off run and the equivalence proof, and shows the spare cell check
-failing on its bad input. The grade's placement, early run and equivalence
-proof left CI for the derivative's, to keep CI near 20 minutes; `make
-signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
+the derivative's flow through global placement with the floorplan check, and
+shows the spare cell check failing on its bad input, on a faulty patch table
+too. For release 2.1 it runs the model's tests and checks the generated
+cases, runs every unit testbench on 2.1's copy, shows release 2.0's RTL
+failing the clear case, and runs `signoff run --only lock,design,bench` on
+the copy. The grade's placement, early run and equivalence proof, and later
+the derivative's early run and equivalence proof, left CI to keep it near 20
+minutes; `make signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
@@ -306,9 +342,10 @@ spread at SS and FF, SLVT share, utilisation, the scan shift simulation on
 the final netlist, the four-state reset), writes the layout picture and the
 generated tables of the integration notes, runs the whole sign-off, and
 reports the worst paths; then it does the same for release 1.1's ECO, for
-the 1.25 GHz grade and for the 256x128 derivative, whose checks include the
-spare cells. `SIGNOFF_FLAGS=--record` or `--release` is passed to all four
-sign-off runs.
+the 1.25 GHz grade, for the 256x128 derivative, whose checks include the
+spare cells, and for release 2.1's metal-only change, whose spare, scan and
+floorplan checks read its patch table. `SIGNOFF_FLAGS=--record` or
+`--release` is passed to all five sign-off runs.
 The release runs are recorded in [runs/README.rst](runs/README.rst) with
 their times.
 
@@ -334,6 +371,15 @@ targets are `make w128-tree`, `w128-bench`, `w128-synth`, `w128-place`,
 `w128-route`, `w128-final`, `w128-checks` (with `spare-check`,
 `spare-scan-bad` and `spare-table`), `w128-views` and `w128-signoff`, and
 `make w128` runs them all.
+
+Release 2.1 is built in `build/w21/tree`, whose RTL is release 2.0's with
+`derivative/eco/rtl.patch` and whose testbench and model are release 1.1's
+with `derivative/eco/bench.patch`. Its layout is not laid out anew: `make
+w21-eco` rewires spare cells on release 2.0's final database. Its targets
+are `make w21-tree`, `w21-cases` and `w21-cases-check`, `w21-unit-benches`,
+`w21-failing-case`, `w21-mutants`, `w21-bench`, `w21-synth`, `w21-eco`,
+`w21-final`, `w21-checks`, `w21-views`, `w21-signoff` (with the worst paths
+through the used spares) and `make w21` for all of them.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
