@@ -15,6 +15,12 @@ is added, removed, moved or resized. Its release commit is the commit of
 it off from release 2.0's database. ``make signoff`` rebuilds all five
 releases. The README's table gives its figures with the run that made them.
 
+.. figure:: layout-2.1.png
+   :width: 60%
+
+   Release 2.1's layout. The spare cell groups are outlined, and the 40 spares
+   that the change uses are marked.
+
 What changed
 ------------
 

@@ -265,6 +265,9 @@ b6936a5      CI       passed, on an otherwise idle machine           20.5 min
                       and the spare check's bad case
                       included, beside the release run
 585d04a      CI       passed, on an otherwise idle machine           22.0 min
+8ee7d1b      CI       passed, release 2.1's cases, unit benches,     8.4 min
+                      failing case and bench included, beside the
+                      release run, on the present build machine
 ============ ======== ============================================== ==========
 
 The machine was loaded with other runs during each of them, so the times are

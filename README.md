@@ -217,7 +217,10 @@ Open for release 2.0, the derivative:
   keep it near 20 minutes, and `make signoff` still runs them. CI
   rehearsals in a clean clone with an empty HOME passed in 21.3 minutes
   (4d93172, beside the release run) and 22.0 minutes (585d04a, on an
-  otherwise idle machine), slightly over the 20 minutes aimed at.
+  otherwise idle machine), slightly over the 20 minutes aimed at. The
+  rehearsal of 8ee7d1b, with release 2.1's runs added and the derivative's
+  early run and equivalence proof moved to `make signoff`, passed in 8.4
+  minutes on the present build machine, beside the release run.
 - The open items of releases 1.1 and 1.2 hold for the derivative's function:
   the radix-5 demapping, the three mutant survivors that change no port, the
   zero-delay view of same-edge crossings, overflow simulated in programmed
