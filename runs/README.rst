@@ -230,6 +230,16 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - not routed globally
      - 0
      - as w21-1, 64.9%
+   * - release-2.1
+     - 8ee7d1b, clean clone
+     - all five releases rebuilt in one ``make signoff``; whole sign-offs
+       with the release bars: PASS
+     - sign-off +15.6 (release 2.1)
+     - 0
+     - sign-off +9.7 (release 2.1)
+     - as the runs above
+     - 0
+     - as w21-2, 64.9%
 
 Release runs and CI rehearsals
 ------------------------------
@@ -265,6 +275,10 @@ b6936a5      CI       passed, on an otherwise idle machine           20.5 min
                       and the spare check's bad case
                       included, beside the release run
 585d04a      CI       passed, on an otherwise idle machine           22.0 min
+8ee7d1b      release  SIGNOFF PASS ``ozona_trg`` (29 checks),        86 min
+                      ``ozona_trg_eco`` (30), ``ozona_trg_1250``
+                      (30), ``ozona_trg_w128`` (30) and
+                      ``ozona_trg_w128_eco`` (30)
 8ee7d1b      CI       passed, release 2.1's cases, unit benches,     8.4 min
                       failing case and bench included, beside the
                       release run, on the present build machine
@@ -294,6 +308,28 @@ beside it when the first two sign-offs ran, so their ``lock`` check was not
 applicable; one was then linked there, the grade's and the derivative's
 sign-offs passed ``lock``, and ``signoff lock`` in the clone passed for every
 locked file.
+
+The release run of release 2.1 was one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of 8ee7d1b, with the lock folder
+beside it from the start, so every sign-off ran and passed ``lock``. It
+rebuilt release 1.0, its ECO, the grade, the derivative and release 2.1's
+metal-only change from the committed files and passed all five sign-offs
+with the release bars, and the worst paths through release 2.1's used spares
+came out as in w21-2. A CI rehearsal ran beside it, and DRC draws on
+release 2.1's layout in ``/work`` ran beside its second half. The five final
+DEF files equal those of the runs recorded above byte for byte, and the
+generated pictures and tables equal the committed ones (``git status`` in
+the clone was clean):
+
+======================= ================================================================
+Release, run            Final DEF sha256
+======================= ================================================================
+1.0, route-6            6e425999e769b328bc44ed08e779ad50fdd110afcfb9435f9334013fc4d885c0
+1.1, eco-2              d957f5725b529d5dcbeaa489168c39445b32027a14a89947543effd3d630739f
+1.2, grade-2            34bc8799df27ff1305721355fc3617a45d1b5e9318221280298e6ec2eed69fde
+2.0, w128-2             ae613e234964274e9dc2d95e8db4ca0e5237de0682861204900a5012e575e084
+2.1, w21-2              19570b874976128023530b2390afebcac4176ecec6f38493e09065458c260651
+======================= ================================================================
 
 Records
 -------

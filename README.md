@@ -37,8 +37,12 @@ with `derivative/eco/bench.patch`, which adds 2.1's cases
 (`tests/cases/w21`) and two unit testbenches. The clear case fails on
 release 2.0's RTL and passes on release 2.1's (`make w21-failing-case`),
 and all 11 mutants of the change are caught (`make w21-mutants`). The
-release 2.1 column of the table quotes w21-2. control_tb's 39 listed
-failures are fixed at their cause
+release 2.1 column of the table quotes w21-2. The release run of 8ee7d1b
+in a fresh clone rebuilt all five releases in one uninterrupted `make
+signoff SIGNOFF_FLAGS=--release` of 86 minutes, with every final DEF byte
+for byte as recorded (release 2.1's is 19570b87...), and gave SIGNOFF PASS
+for all five with the release bars ([runs/README.rst](runs/README.rst)).
+control_tb's 39 listed failures are fixed at their cause
 ([runs/2026-12-22-control-tb.rst](runs/2026-12-22-control-tb.rst)).
 
 **Release 2.0, the 256x128 derivative: SIGNOFF PASS** (w128-2, the layout of
