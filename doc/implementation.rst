@@ -701,3 +701,38 @@ description and the derivative's constraints (``constraints/w128``), which set
 clk_samp to 800 ps and bound the hclk crossings and the reset inputs by one
 clk_qtr period of the grade, 3.2 ns, inside the limits' 3.76 ns. The sign-off
 times both modes at those clocks.
+
+Release 2.1: the metal-only clear
+---------------------------------
+
+Release 2.1 makes DESKEW_STATUS bits 29:25 write-1-to-clear without touching
+release 2.0's base layers. The register block already decodes the write and
+holds bits 25 and 26, so their clear is one more term ahead of each flop's
+existing hold logic, with the cause first so that a cause in the clear's
+cycle wins. Bits 29:27 are the queues' clk_half flags. The clear comes from a
+clk_qtr register and lasts a whole clk_qtr cycle, and a flag that took it at
+both clk_half edges of that cycle would lose a drop at the middle edge. The
+flag therefore takes it only where the inverted output of the trio writer's
+``stage2_high`` flop is high, which is the middle edge. That flop exists in
+every trio, so no spare flop is needed, and the new path is a single-cycle
+path from clk_qtr to clk_half, timed with no exception.
+
+The change needs 40 gates (``derivative/eco/spare_patch.tcl``): the write
+decode of DESKEW_STATUS from the bridge's address, access and write flops
+(NAND2 and NOR2 trees), a NOR2 clear for each of the five bits, a NAND2 and
+an AO22 ahead of each sticky flop's existing next-state input, and a read
+decode of ID with two AO22 on the read data bits 0 and 1. Each gate is taken
+from the free spare of its type nearest to the pins it joins. The plan's slack for a metal-only
+change on a clk_samp path (55 to 85 ps) does not bind here, because every
+new path is on clk_qtr or clk_half, with periods of 3.2 and 1.6 ns.
+
+Only the changed nets are routed, on M2 to M5, in a scratch session in which
+every other net is special wiring, and their wiring is spliced into the
+patched DEF. This keeps release 2.0's clock trunks and the 9.7 ps of hold at
+FF, and it holds M6 to M9 and their vias, which the sign-off's frozen table
+checks together with every base layer. Nets that have wiring on M6 or M7 and
+only gain pins keep it and get a branch.
+
+``signoff/ozona_trg_w128_eco.toml`` includes release 2.0's limits and
+constraints and sets the same goals as release 2.0 (period_ns at most 0.8,
+decoded rate at least 4.70 Gsym/s, no gap cycles).

@@ -73,7 +73,9 @@ and BUSY transfers get a zero-wait OKAY.
 Registers
 ---------
 
-All registers are 32 bits, in the clk_qtr domain, and reset by ``rst_n``.
+All registers are 32 bits, in the clk_qtr domain, and reset by ``rst_n``. The
+one exception is the event queue overflow bits 29:27 of DESKEW_STATUS, which
+are clk_half flags of the queues, read at a clk_qtr edge.
 Bits not listed read 0 and ignore writes. RW fields read back what was
 written. W1 bits act when written with 1 and read 0. A W1C bit is cleared by
 a write of 1 and kept by a write of 0.
