@@ -144,6 +144,7 @@ phase assertion in the clear case, and three by the clear case's reads.
 A read that also cleared the bits survived at first, because the unit
 testbench drove no data on reads; it now drives ones.
 
-Not checked: no further DRC draws on release 2.1's layout; the status_clear
-sweep's steps are not shown by any port to reach a drop at the middle and at
-the closing edge of the write's cycle.
+Not checked: the status_clear sweep's steps are not shown by any port to
+reach a drop at the middle and at the closing edge of the write's cycle (the
+event queue's unit testbench checks both edges). DRC covers 232 of the die's
+238 windows with 28 further draws (``runs/2026-12-22-w21-drc-windows.rst``).

@@ -375,6 +375,8 @@ Records
 - :doc:`2026-12-22-w21-eco`: release 2.1's metal-only change, its routing
   beside held nets, its testbench and its sign-off, with the worst paths
   through the used spares.
+- :doc:`2026-12-22-w21-drc-windows`: further draws of the DRC windows on
+  release 2.1's layout.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2

@@ -191,8 +191,9 @@ Open for release 2.1, the metal-only change:
 - The status_clear sequence moves the write across a drop in steps chosen
   against the phase of hclk, and no port shows whether a step put the drop
   at the middle or at the closing edge of the write's cycle.
-- DRC of release 2.1 rests on the whole run's own draw of windows; no further
-  `--seed` draws were run on its layout.
+- DRC of release 2.1: the whole run's draw and 28 further draws checked 232
+  of the die's 238 windows, all clean; at most 6 stay unchecked
+  ([runs/2026-12-22-w21-drc-windows.rst](runs/2026-12-22-w21-drc-windows.rst)).
 - Hold at FF keeps release 2.0's +9.7 ps, and the new paths through the
   spares have +85.4 ps of hold and +616.1 ps of setup, so no hold fix was
   needed. Power and IR drop are estimates as for release 2.0.
@@ -279,7 +280,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | whole sign-off size, frozen |
 | ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized | whole sign-off goals |
 | Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (the run's draw), pass | whole sign-off and `--seed` draws |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | whole sign-off and `--seed` draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | whole sign-off |
 | SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | design |
