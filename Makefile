@@ -19,6 +19,7 @@ include eco/eco.mk
 include grade/grade.mk
 include derivative/derivative.mk
 include derivative/eco/eco.mk
+include derivative/power/power.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 

@@ -1,0 +1,1 @@
+# Settings of release 2.2, read after release 2.0's
