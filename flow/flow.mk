@@ -14,10 +14,11 @@ flow_always:
 # Hash stamps
 # A stamp holds the hash of its inputs' names and contents and is rewritten only when
 # that hash changes, so a stage reruns for new content and never for a new date alone.
+# Each make writes its own scratch file, so that two makes at once never mix theirs.
 define flow_stamp
 	@mkdir -p $(dir $(1)) $(FLOW_LOGS)
-	@{ echo $(2); cat $(2); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { echo $(2); cat $(2); } | sha256sum > $$new; \
+		if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # Synthesis
