@@ -640,3 +640,118 @@ The ECO's run record answers the first two.
      - minor
      - The rows are named E1 to E7 here.
      - None needed.
+
+Review of the power respin of release 2.2
+-----------------------------------------
+
+The plan of release 2.2, release 2.1's function with clock gates on the
+register groups that seldom load and on the decode-table SRAMs, laid out
+anew, was reviewed against the requirements, release 2.1's power report, the
+derivative's clock-tree stage, the locked testbench and the sign-off's power
+check. Every fault below was fixed in the plan before the RTL was changed.
+Not checked by the review: how the tree builder balances some hundreds of
+gates, hold and the 80 ps spread after the new layout, whether the
+equivalence proof takes a gated macro clock, the sign-off's mutant draw, IR
+drop, DRC, and the run time of ``make signoff`` with six releases and of CI.
+Release 2.2's run records answer them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - P1
+     - A gate in ``ozona_record_ram`` makes the SRAM clock net the gate's
+       output. The derivative's clock-tree stage takes each SRAM clock pin
+       off its net before the tree is built and then hangs it on a copy of
+       the nearest leaf of that net, which now has no leaf, so the stage
+       stops. Hung straight on the gate instead, an ICGx2 into the 25 fF pin
+       gives about 88 ps of slew at TT (limit 60 ps) and 76 ps of delay at
+       SS, which puts bank 0's pin near 416 ps against the 420 ps cap.
+     - serious
+     - Release 2.2's own copy of the stage hangs the gate's clock input on
+       the tree in the pin's place and keeps a clock buffer between the gate
+       and the SRAM pin. Release 2.0's stage is unchanged.
+     - ``derivative/power/cts.tcl``; clock slew in the sign-off; insertion
+       at every SRAM clock pin at SS and FF in ``make w22-checks``
+       (clock tree check).
+   * - P2
+     - Ideas were to be judged with the sign-off's power run at placement
+       and after the clock tree. That check extracts parasitics and fails on
+       a layout with no routed net, so each attempt could be judged only
+       after detailed routing and a whole sign-off.
+     - serious
+     - Before routing, the flow's own estimate: the timer's power report
+       with estimated parasitics and the workload's activity on the stage's
+       netlist, marked as an estimate. The sign-off's power check runs on
+       routed layouts only.
+     - ``make w22-estimate``; release 2.2's run record gives each attempt's
+       estimate and, for a routed one, the sign-off figure.
+   * - P3
+     - ``tests/cases/`` was to stay frozen, yet the mutants and bad inputs of
+       the new logic belong there.
+     - moderate
+     - Every file of release 2.1's ``tests/cases/`` stays as it was.
+       Release 2.2's mutants and bad inputs go in new folders
+       (``tests/cases/mutants_w22``, ``tests/cases/power_bad``).
+     - ``make w22-mutants``; the sign-off's ``lock`` check.
+   * - P4
+     - A missed power goal was to stay pending while the release went on,
+       but ``--release`` allows nothing open, so the release run would stop
+       at release 2.2.
+     - moderate
+     - If the goal stays open, release 2.2 is recorded as SIGNOFF OPEN with
+       its pending row, the README says it is not signed off, and the
+       release run passes ``--release`` to the other five releases only
+       (``W22_SIGNOFF_FLAGS``).
+     - The release run record in ``runs/README.rst``.
+   * - P5
+     - The first target overstated what gating can reach. The register
+       files write in every clk_half cycle and read in every clk_qtr cycle,
+       and the clk_samp front end (3.8 mW of sequential power) loads in
+       every cycle. The pool is about 3.3 mW in the listed flops and
+       1.64 mW in the two 256x128 clock pins, so taking 4.0 mW needs most
+       of it.
+     - moderate
+     - The register-file clocks stay ungated. The pool is stated in the
+       plan, and the target needs nearly every listed group, the SRAM
+       clocks and the clock tree's gain.
+     - The breakdown before and after, by group
+       (``runs/2026-12-23-w21-power-breakdown.rst`` and release 2.2's run
+       record).
+   * - P6
+     - Figures of the first plan counted the cells' leakage twice, mixed
+       the macros' leakage into their clock-pin power, quoted the queue
+       entries at release 1.0's clock, counted the matcher fields twice and
+       left the gate's 2.27 fF clock input out of the break-even size.
+     - minor
+     - The figures are restated from release 2.1's sign-off run, and the
+       break-even size counts the gate's clock input (about five flop clock
+       pins).
+     - The breakdown and break-even tables in
+       ``runs/2026-12-23-w21-power-breakdown.rst``.
+   * - P7
+     - The locked unit testbenches connect the units by named ports. A new
+       test input left floating there is Z, and the gate's model then gives
+       an unknown clock whenever the enable is low, so the benches would
+       pass only by chance of each register's own load condition.
+     - minor
+     - The units that those benches instantiate take ``test_mode`` with a
+       default of 0, so it is never floating, and each register keeps its
+       load condition beside its gate, so an open gate never changes what
+       it holds.
+     - Release 2.1's unit testbenches on release 2.2's copy (``make
+       w22-unit-benches``); the equivalence proof.
+   * - P8
+     - Release 2.0's worst hold at FF (+9.7 ps) ends at
+       ``u_header_parser.copy_word[93]/SI``, a flop that a gate moves to a
+       later clock, so scan hops between gated and ungated flops lose hold.
+     - minor
+     - The flow's hold repair covers shift mode, scan hops included, on the
+       layout with the gates.
+     - Hold at FF in func and shift in the sign-off of
+       ``signoff/ozona_trg_w128_lp.toml``.

@@ -16,6 +16,8 @@ W22_PATCH := derivative/power/rtl.patch
 W22_SETTINGS := $(W128_SETTINGS) derivative/power/settings.tcl
 W22_STAGES := derivative/power/cts.tcl
 W22_LINKS := Makefile design.json designs checks tools macros signoff eco grade derivative
+include derivative/power/analysis.mk
+
 w22_make = $(MAKE) -C $(W22_TREE) --no-print-directory RECORD_MACRO=$(W128_RECORD_MACRO)
 
 .PHONY: w22-tree w22-bench w22-unit-benches w22-sim
@@ -71,6 +73,7 @@ w22-sim: $(W21_TREE)/ready unit-lists
 	$(call simulate,$(W22_SIM_OUT)/files.f,ozona_tb,1) +test=$(W22_SIM_TEST) +period_ns=$(W128_PERIOD_NS) \
 		> $(W22_SIM_OUT)/sim.log 2>&1 || { tail -20 $(W22_SIM_OUT)/sim.log; exit 1; }
 	grep -qx 'BENCH PASS' $(W22_SIM_OUT)/sim.log
+	! grep -m5 '^$(SIM_ERROR_PREFIX)' $(W22_SIM_OUT)/sim.log
 	@echo "$(W22_SIM_TEST) passes on $(W22_SIM_RTL)"
 
 .PHONY: w22-synth w22-place w22-ci-place w22-early w22-equiv w22-cts w22-route w22-final
