@@ -736,3 +736,105 @@ only gain pins keep it and get a branch.
 ``signoff/ozona_trg_w128_eco.toml`` includes release 2.0's limits and
 constraints and sets the same goals as release 2.0 (period_ns at most 0.8,
 decoded rate at least 4.70 Gsym/s, no gap cycles).
+
+Release 2.2: clock gates
+------------------------
+
+Release 2.2 is release 2.1's function, register map and ID (0x4F5A0102) at
+lower power. Registers that hold their value still take every clock edge,
+and in ASAP7 a held scan flop spends 1.33 fJ a cycle at its clock pin, so we
+stop the clock of the groups that seldom load. The design is laid out anew
+in release 2.0's die, pins, pin order, macro places, power grid and spare
+cell plan at 0.8 ns. The RTL is release 2.1's with
+``derivative/power/rtl.patch``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 draws 52.0 mW on the sign-off workload at TT
+(``runs/2026-12-23-w21-power-breakdown.rst``). 24.0 mW of it is the fixed
+figure that the limits give the SRAMs (4.0 per register file, 6.0 per
+256x128) and does not depend on activity. The macros' views add 9.25 mW of
+clock-pin power, charged at every edge whatever the chip enable, and 0.64 mW
+of leakage. The standard cells take 18.1 mW: flops 10.3, clock tree 3.8 and
+other cells 3.9. The register files write in every clk_half cycle and read
+in every clk_qtr cycle in traffic, and the clk_samp front end loads in every
+cycle, so their clocks stay as they are. That leaves a pool of about 3.3 mW
+in the clock pins of flops that hold their value, 1.64 mW in the clock pins
+of the two 256x128 SRAMs, and whatever the clock tree saves when gates stand
+in for flop pins. The goal of 48.0 mW takes 4.0 mW of it, so nearly every
+group below is gated.
+
+A gate pays when the flops it stops save more than its own clock pin
+(2.27 fF) and internal power. With the kit's TT figures the break-even is
+1.2 flops for a group that loads in 1/64 of the cycles and 3.0 flops at one
+half, so every group below is far above it. The collect fields of the record
+builder (38 flops that load in 93.5% of cycles) would not pay and stay
+ungated.
+
+================================ ===== ===== ========== ==================
+Group                            Gates Flops Load share Enable
+                                             a gate
+================================ ===== ===== ========== ==================
+Event queue entries, clk_half    192   15/19 0.036%     push, not full, at
+                                                        the write pointer
+Lane merge store slots, clk_qtr  24    33    26.5%      a word lands in
+                                                        the slot
+Register block words, clk_qtr    28    8-32  0.03%      write of the word
+Record skid entries              3     130   2.6%       load of the entry
+Header parser copy words         18    16/29 2.3%       arrival of the
+                                                        word
+Record builder groups            3     16-130 2.3%      start, footer,
+                                                        close
+Decode-table SRAM clocks         2     macro 4.4/0.3%   chip enable
+================================ ===== ===== ========== ==================
+
+Gates
+~~~~~
+
+Every gate is an instance of ``ozona_clock_gate``, the LVT ICGx2 wrapper
+that the front end already uses. It is open while its enable is high, while
+its domain is in reset, and while ``test_mode`` is high, so scan shifts
+through every gated flop on the clk_samp pin. Its enable is the group's
+existing load condition, and each register keeps that condition beside its
+gate, so an open gate (in reset, in test, or forced) never changes what the
+register holds. The equivalence proof then reads each gate as an enable. The
+SRAM gate sits in ``ozona_record_ram`` and takes the bank's chip enable,
+which the macro keeps on ``ce_in``, so the macro sees exactly the accesses it
+saw before.
+
+A gate whose enable is forced open changes no port. An assertion beside each
+gate checks that its clock pulses only in reset, in test or for a load, and a
+second one that the register holds in every cycle without its load. Two
+testbenches of release 2.2's own run with ``test_mode`` high: every gate must
+pass every edge there, and a register block with its gates open must match
+one with its gates shut. The units that release 2.1's unit testbenches
+instantiate take ``test_mode`` with a default of 0, so those benches run
+unchanged and no gate input floats.
+
+Layout
+~~~~~~
+
+The release flow of release 2.0 builds release 2.2 in its own copy of the
+project, with two stages of its own. The clock-tree stage
+(``derivative/power/cts.tcl``) keeps the SRAM clock pins off the tree as
+before. A gated SRAM pin stays on its gate through a clock buffer placed at
+the pin, since an ICGx2 alone would drive the 25 fF pin with about 88 ps of
+slew at TT, and the gate's own clock input waits off the tree instead and is
+hung afterwards on a copy of the nearest leaf buffer. The register gates stay
+on the tree, and the tree builder balances them against the ungated sinks
+within the same caps: insertion at most 350 ps on clk_samp and 420 ps on the
+divided clocks at every sink behind a gate and every SRAM clock pin, and
+spread at most 80 ps in each domain and at every crossing pair. A gated flop
+is clocked one gate delay later than its ungated neighbours, so hold between
+them, scan hops included, is repaired by the flow in both modes.
+
+The gate enable paths are the latch checks of the ICG cell, timed in func
+and shift with no exception. Each is a single-cycle path of its own clock
+and starts from the same registers as the load it replaces.
+
+Ideas are judged before routing with the flow's own power estimate
+(``make w22-estimate``): the timer's report on the clock-tree database with
+estimated parasitics and the workload's activity on that netlist, at TT. It
+is an estimate. The sign-off's power check needs extracted parasitics and
+runs only on a routed layout.

@@ -17,6 +17,7 @@ W22_SETTINGS := $(W128_SETTINGS) derivative/power/settings.tcl
 W22_STAGES := derivative/power/cts.tcl
 W22_LINKS := Makefile design.json designs checks tools macros signoff eco grade derivative
 include derivative/power/analysis.mk
+include derivative/power/unit.mk
 
 w22_make = $(MAKE) -C $(W22_TREE) --no-print-directory RECORD_MACRO=$(W128_RECORD_MACRO)
 
@@ -135,8 +136,9 @@ W22_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 w22: w22-signoff
 
 # Mutants of the gating: each patch of tests/cases/mutants_w22 goes on a copy of the copy's
-# RTL. The top testbench's runs, with the gates' assertions, and the unit benches must not
-# all pass on it.
+# RTL. The top testbench's runs, with the gates' assertions, the unit benches and the two
+# test-mode benches must not all pass on it. The test-mode benches catch the mutants that
+# differ only while the gates are held open.
 W22_MUTANTS := $(sort $(wildcard tests/cases/mutants_w22/*.patch))
 W22_MUTANT_DIR := $(W22_DIR)/mutants
 W22_MUTANT_TESTS := workload review_cases banks div_sync latency match_header match_window queue_overflow \
@@ -168,6 +170,13 @@ w22-mutants: $(W22_TREE)/ready unit-lists
 			grep -q ' unit runs as expected$$' $$folder/unit.txt || grep -q '^FAIL ' $$folder/unit.txt \
 				|| { echo "NO RESULT $$name"; tail -5 $$folder/unit.txt; exit 1; }; \
 			caught=$$(grep -m1 '^FAIL ' $$folder/unit.txt || true); \
+		fi; \
+		if [ -z "$$caught" ]; then \
+			( $(call w22_gate_benches,$$folder/tree/rtl,$$folder/gates) ) > /dev/null 2>&1 || true; \
+			if [ ! -s $$folder/gates/summary.txt ] || grep -q 'NO RESULT' $$folder/gates/summary.txt; then \
+				echo "NO RESULT $$name"; cat $$folder/gates/summary.txt 2>/dev/null; exit 1; \
+			fi; \
+			caught=$$(grep -m1 ' FAIL: ' $$folder/gates/summary.txt || true); \
 		fi; \
 		if [ -n "$$caught" ]; then \
 			echo "KILLED $$name: $$(echo "$$caught" | head -1 | cut -c1-160)"; \
