@@ -1,4 +1,4 @@
-# Clock trees, the divider ahead of the clk_samp tree, SRAM clock pins on the register trees
+# Clock trees of release 2.2: as the release's, with the SRAM clock gates hung on the register trees
 source flow/stage.tcl
 # The tree builder gets the divided clocks on the bypass muxes' outputs. With them on the
 # divider flops it built clk_samp eleven levels deep, its registers 322 ps apart against
@@ -13,16 +13,69 @@ set port_net [[$block findBTerm clk_samp] getNet]
 # SRAM clock pins off the trees
 # The tree builder would put every SRAM on one macro tree of its own, clocked well
 # before the registers that talk to it, so the pins wait outside until the trees stand.
+# Behind a clock gate it is the gate's clock pin that waits, and the SRAM pin stays on
+# the gate through a buffer of its own: an ICGx2 alone would drive the macro pin with
+# about 88 ps of slew at TT.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_gate {inst} {
+    set cells [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    expr {[llength $cells] && [get_property [lindex $cells 0] is_clock_gate]}
+}
+
 set sram_pins {}
+set gated 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $sram_clock_pins $master]} continue
     foreach pin [dict get $sram_clock_pins $master] {
         set iterm [$inst findITerm $pin]
-        lappend sram_pins [list $iterm [$iterm getNet]]
+        set net [$iterm getNet]
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![clock_gate $driver]} {
+            lappend sram_pins [list $iterm $net]
+            $iterm disconnect
+            continue
+        }
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            error "cts: clock gate [$driver getName] drives more than [$inst getName]/$pin"
+        }
+
+        # Buffer by the pin, gate beside it
+        set pin_y [lindex [pin_centre $iterm] 1]
+        set edge [[$inst getBBox] xMin]
+        set buffer_master [[ord::get_db] findMaster $sram_gate_buffer]
+        set buffer [odb::dbInst_create $block $buffer_master sram_gate_buffer_$gated]
+        set buffered [odb::dbNet_create $block sram_gate_clock_$gated]
+        $buffered setSigType CLOCK
+        $net setSigType CLOCK
         $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        $iterm connect $buffered
+        set buffer_x [expr {$edge - 2 * [$buffer_master getWidth]}]
+        $buffer setLocation $buffer_x $pin_y
+        $buffer setPlacementStatus PLACED
+        $driver setLocation [expr {$buffer_x - [[$driver getMaster] getWidth]}] $pin_y
+        $driver setPlacementStatus PLACED
+
+        set clock_pin [$driver findITerm CLK]
+        lappend sram_pins [list $clock_pin [$clock_pin getNet]]
+        $clock_pin disconnect
+        puts [format "cts: %s/%s behind gate %s, on %s" [$inst getName] $pin [$driver getName] \
+            [$buffer getName]]
+        incr gated
     }
 }
+detailed_placement
 
 # Divider clock pins, as connected in the netlist
 set divider_pins {}
@@ -95,15 +148,26 @@ proc tree_leaves {root} {
 }
 
 # SRAM clock pins on the register trees
-# Each pin gets a copy of the nearest leaf buffer of its clock, driven from that
-# leaf's own input, so that it is clocked like the registers around it.
+# Each pin gets a copy of the nearest leaf buffer of its clock, driven from that leaf's
+# own input, so that it is clocked like the registers around it. A gate's clock pin gets
+# a copy of that leaf's driver instead, one level up the tree: the gate and the buffer
+# behind it stand for the leaf level, and with a leaf copy in front bank 0's pin was
+# 426.9 ps at SS against the 420 ps cap.
+proc tree_driver {leaf} {
+    set net [[$leaf findITerm A] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[$term getInst] findITerm A] ne ""} {
+            return [$term getInst]
+        }
+    }
+    return $leaf
+}
+
 set copies 0
 foreach entry $sram_pins {
     lassign $entry iterm root
     set inst [$iterm getInst]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [pin_centre $iterm] pin_x pin_y
     set best ""
     set best_distance 0
     foreach leaf [tree_leaves $root] {
@@ -117,6 +181,11 @@ foreach entry $sram_pins {
     if {$best eq ""} {
         error "cts: no leaf buffer for [$inst getName]/[[$iterm getMTerm] getName]"
     }
+    if {![[$inst getMaster] isBlock]} {
+        set best [tree_driver $best]
+        lassign [$best getLocation] x y
+        set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }
     # Instance and net take different names, or a SPEF reader takes the net's nodes for
     # the instance's pins.
     set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$copies]
@@ -126,7 +195,11 @@ foreach entry $sram_pins {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     set width [[$best getMaster] getWidth]
-    $buffer setLocation [expr {[[$inst getBBox] xMin] - 2 * $width}] $pin_y
+    if {[[$inst getMaster] isBlock]} {
+        $buffer setLocation [expr {[[$inst getBBox] xMin] - 2 * $width}] $pin_y
+    } else {
+        $buffer setLocation [expr {[[$inst getBBox] xMin] - $width}] $pin_y
+    }
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s/%s on a copy of %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
         [$best getName] [microns $best_distance]]
@@ -191,4 +264,15 @@ puts "cts: $trunks trunk nets on the double rule"
 
 estimate_parasitics -placement
 report_clock_latency
+
+# Arrival and slew at the SRAM clock pins
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $sram_clock_pins $master]} continue
+    foreach pin [dict get $sram_clock_pins $master] {
+        set sta_pin [get_pins [$inst getName]/$pin]
+        puts [format "cts: %s/%s arrival %.1f ps, slew %.1f ps" [$inst getName] $pin \
+            [get_property $sta_pin arrival_max_rise] [get_property $sta_pin slew_max_rise]]
+    }
+}
 save_stage 10_cts

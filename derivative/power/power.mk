@@ -6,7 +6,8 @@
 # derivative/power/rtl.patch applied, its testbench, model and cases are release 2.1's,
 # unchanged, and its settings are release 2.0's with derivative/power/settings.tcl
 # appended. Its clock-tree stage is derivative/power/cts.tcl, which hangs the gated SRAM
-# clocks on the tree; every other stage is the release flow's.
+# clocks on the tree, and its repair stage derivative/power/repair.tcl, which recovers
+# power behind the timing repair; every other stage is the release flow's.
 
 W22_DIR := build/w22
 W22_TREE := $(W22_DIR)/tree
@@ -14,10 +15,11 @@ W22_FLOW := $(W22_TREE)/build/flow
 W22_CONFIG := signoff/ozona_trg_w128_lp.toml
 W22_PATCH := derivative/power/rtl.patch
 W22_SETTINGS := $(W128_SETTINGS) derivative/power/settings.tcl
-W22_STAGES := derivative/power/cts.tcl
+W22_STAGES := derivative/power/cts.tcl derivative/power/repair.tcl
 W22_LINKS := Makefile design.json designs checks tools macros signoff eco grade derivative
 include derivative/power/analysis.mk
 include derivative/power/unit.mk
+include derivative/power/flow.mk
 
 w22_make = $(MAKE) -C $(W22_TREE) --no-print-directory RECORD_MACRO=$(W128_RECORD_MACRO)
 
@@ -41,7 +43,7 @@ $(W22_TREE)/ready: $(W22_DIR)/tree.stamp
 	ln -s $(CURDIR)/constraints/w128/shift.sdc $(W22_TREE)/constraints/shift.sdc
 	for file in flow/*; do \
 		case $$file in flow/settings.tcl) ;; \
-		flow/cts.tcl) ln -s $(CURDIR)/derivative/power/cts.tcl $(W22_TREE)/$$file || exit 1 ;; \
+		flow/cts.tcl | flow/repair.tcl) ln -s $(CURDIR)/derivative/power/$$(basename $$file) $(W22_TREE)/$$file || exit 1 ;; \
 		*) ln -s $(CURDIR)/$$file $(W22_TREE)/$$file || exit 1 ;; esac; \
 	done
 	cat $(W22_SETTINGS) > $(W22_TREE)/flow/settings.tcl
