@@ -300,6 +300,44 @@ What changes for the top level:
 ``make w21-views`` builds release 2.1's hand-off set into
 ``build/w21/tree/build/views``, with the same views as above.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function, register map and ID (0x4F5A0102) with
+clock gates on the register groups that seldom load and on the two decode
+table SRAMs, laid out anew at 1.25 GHz. Software sees no difference. Its die,
+core, pins, pin shapes and pin order are release 2.0's, held by the
+sign-off's frozen table, so the pin table above is the same file, and the
+port budgets and clocks are release 2.0's.
+
+What changes for the top level:
+
+- Nothing at the pins or in the register map.
+- Power at the workload is lower. The figure, with its run, is in the README.
+  It rests on the limits' fixed SRAM power and on typical-only SRAM views, so
+  it is an estimate like release 2.0's.
+- The block holds 273 clock gates (ICGx2, LVT): the three front-end gates of
+  release 2.0 and 270 new ones. Every gate is open while its domain is in
+  reset and while ``test_mode`` is high, so scan shift and the chains are as
+  before. Each SRAM gate sits beside its macro's clock pin, behind a copy of
+  a tree buffer and ahead of a clock buffer of its own.
+- The clock insertion delays are release 2.2's own and include the gates.
+  The top's tree must be balanced to them:
+
+.. include:: latency-2.2.inc.rst
+
+- The scan chains are release 2.2's own. They hold every functional flop,
+  gated ones included, and none of the spare flops:
+
+.. include:: scan-2.2.inc.rst
+
+- The block carries release 2.0's spare cell plan, every spare free:
+
+.. include:: spares-2.2.inc.rst
+
+``make w22-views`` builds release 2.2's hand-off set into
+``build/w22/tree/build/views``, with the same views as above.
+
 Power and IR drop
 -----------------
 

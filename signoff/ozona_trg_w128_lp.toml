@@ -51,4 +51,5 @@ max = 48.0
 
 # Power of the standard cells alone, recorded with no bound
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"

@@ -1,10 +1,12 @@
 # Settings of release 2.2, read after release 2.0's
 
 # Clock trees
-# The register clock gates make the divided trees later, and the grade's third delay
-# buffer at the clk_samp root then took clk_samp to 361.5 ps at SS after the tree, against
-# the 350 ps cap. Two leave it at 343.9 ps, about 48 ps ahead of the divided clocks.
-set clock_delay_steps 2
+# The register clock gates make the divided trees later. With two clk_samp delay buffers
+# the mean of clk_samp stood 43 ps ahead of the divided clocks on the routed layout, and
+# the clk_samp to clk_qtr pairs of the time base spread by 84.9 ps against the 80 ps cap,
+# so the stage takes a third buffer, as release 2.0 does (clk_samp was at most 324.8 ps
+# at SS there, against the 350 ps cap).
+set clock_delay_steps 3
 # Clock buffer between an SRAM clock gate and the macro's 25 fF clock pin. BUFx4f gave
 # 63 ps of slew there at SS; this one gives 26 ps and 16 ps less delay.
 set sram_gate_buffer BUFx12f_ASAP7_75t_L
