@@ -52,6 +52,7 @@ SPARE_COLOUR = "#ffffff"
 # Margin of the outline drawn round each group of spare cells, in um
 SPARE_MARGIN = 1.2
 USED_COLOUR = "#ff2d2d"
+GATE_COLOUR = "#ff1f1f"
 
 
 def unit_of(name):
@@ -243,6 +244,7 @@ def main():
     parser.add_argument("--width", type=int, default=620)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--used", help="patch table of a metal-only change, whose spares are marked")
+    parser.add_argument("--gates", help="master of the clock gates, whose instances are marked")
     args = parser.parse_args()
     prefix = spare_prefix(args.settings)
     used = set()
@@ -288,12 +290,16 @@ def main():
     drawn = collections.Counter()
     spares = db.Region()
     used_spares = db.Region()
+    gates = db.Region()
     for name, (macro, x, y, orient) in cells.items():
         width, height = sizes[macro]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
-        if name in used:
+        if args.gates and macro == args.gates:
+            gates.insert(box)
+            drawn["clock gates"] += 1
+        elif name in used:
             used_spares.insert(box)
             drawn["used spare cells"] += 1
         elif prefix and name.startswith(prefix):
@@ -341,6 +347,13 @@ def main():
         layer(USED_COLOUR).insert(used_spares.sized(round(0.5 * dbu)))
         layer(USED_COLOUR, 1).insert(used_spares.sized(round(2.5 * dbu)).merged())
 
+    # Clock gates, each ringed like a used spare
+    if args.gates and gates.is_empty():
+        sys.exit(f"picture: no cell of {args.gates} is in the layout")
+    if not gates.is_empty():
+        layer(GATE_COLOUR).insert(gates.sized(round(0.5 * dbu)))
+        layer(GATE_COLOUR, 1).insert(gates.sized(round(1.5 * dbu)).merged())
+
     # Legend east of the die. The view marks each text origin with a dot in the frame
     # colour of its layer, so the text layer has the background's colour.
     swatch = round(4.5 * dbu)
@@ -352,6 +365,8 @@ def main():
         rows.append((SPARE_COLOUR, 1, "spare cell groups"))
     if not used_spares.is_empty():
         rows.append((USED_COLOUR, 1, "spare cells in use"))
+    if not gates.is_empty():
+        rows.append((GATE_COLOUR, 1, "clock gates"))
     text_shapes = layer(BACKGROUND)
     for index, (colour, pattern, label) in enumerate(rows):
         top_edge = die.top - round((1.5 + 9.0 * index) * dbu)
@@ -392,7 +407,7 @@ def main():
 
     print(f"picture: {args.out}, {args.width} x {height} pixels")
     print(f"units of cells: {counts['name']} by name, {counts['loads']} by loads, {counts['drivers']} by drivers")
-    for label in list(UNITS) + ["other"] + [label for label in ("spare cells", "used spare cells") if drawn[label]]:
+    for label in list(UNITS) + ["other"] + [label for label in ("spare cells", "used spare cells", "clock gates") if drawn[label]]:
         print(f"{drawn[label]:7d}  {label}")
 
 

@@ -84,3 +84,21 @@ ozona_trg_w128_eco,setup_slack_ns,0.015573
 ozona_trg_w128_eco,synth_cells,55263
 ozona_trg_w128_eco,timed_endpoints,60172
 ozona_trg_w128_eco,wire_length_um,434375
+ozona_trg_w128_lp,bench_cycles,46649
+ozona_trg_w128_lp,bench_decoded_gsym_s,4.8864
+ozona_trg_w128_lp,bench_lost_packets,0
+ozona_trg_w128_lp,bench_stream_gap_cycles,0
+ozona_trg_w128_lp,cell_area_um2,9760.67
+ozona_trg_w128_lp,cell_power_mw,14.0899
+ozona_trg_w128_lp,core_area_um2,20370
+ozona_trg_w128_lp,die_area_um2,21629.7
+ozona_trg_w128_lp,excepted_endpoints,190
+ozona_trg_w128_lp,exceptions,9
+ozona_trg_w128_lp,hold_slack_ns,0.005038
+ozona_trg_w128_lp,max_delays_ns,3.2
+ozona_trg_w128_lp,period_ns,0.8
+ozona_trg_w128_lp,power_mw,46.3716
+ozona_trg_w128_lp,setup_slack_ns,0.050256
+ozona_trg_w128_lp,synth_cells,55733
+ozona_trg_w128_lp,timed_endpoints,60712
+ozona_trg_w128_lp,wire_length_um,447957

@@ -20,6 +20,18 @@ w21-power-breakdown:
 		--output $(POWER_ANALYSIS_DIR)/w21-breakdown.txt
 	cat $(POWER_ANALYSIS_DIR)/w21-breakdown.txt
 
+# The same breakdown of release 2.2's whole sign-off run
+W22_SIGNOFF_DIR ?= build/signoff/ozona_trg_w128_lp
+.PHONY: w22-power-breakdown
+w22-power-breakdown:
+	for file in power/instances.tsv power/clocks.log layout/final.v; do \
+		test -s $(W22_SIGNOFF_DIR)/$$file || { echo "no $(W22_SIGNOFF_DIR)/$$file: run release 2.2's sign-off first"; exit 1; }; \
+	done
+	mkdir -p $(POWER_ANALYSIS_DIR)
+	$(call power_breakdown,$(W22_SIGNOFF_DIR)/power/instances.tsv,$(W22_SIGNOFF_DIR)/power/clocks.log,$(W22_SIGNOFF_DIR)/layout/final.v) \
+		--output $(POWER_ANALYSIS_DIR)/w22-breakdown.txt
+	cat $(POWER_ANALYSIS_DIR)/w22-breakdown.txt
+
 # The base case passes, and each case made from it by one fault fails with its own message
 power-breakdown-bad:
 	mkdir -p $(POWER_ANALYSIS_DIR)/bad

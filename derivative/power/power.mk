@@ -120,9 +120,22 @@ w22-checks: w22-final
 	$(w22_make) spare-check spare-table
 	cp $(W22_TREE)/doc/spares.inc.rst doc/spares-2.2.inc.rst
 
-# Hand-off views of release 2.2, with the check of the timing abstract
+# Hand-off views of release 2.2, with the check of the timing abstract, and the picture
+# with the clock gates marked. A miss of the abstract check stands in signoff/pending as
+# w22-abstract with its figure, and the row must go once the check passes.
+w22_abstract_check = if $(w22_make) abstract-check; then \
+		! grep '^w22-abstract ' signoff/pending; \
+	else \
+		grep '^w22-abstract ' signoff/pending || { echo "the abstract check failed, and signoff/pending has no w22-abstract row"; exit 1; }; \
+	fi
+W22_GATE_CELL := ICGx2_ASAP7_75t_L
 w22-views: w22-final
-	$(w22_make) views latency-table abstract-check abstract-check-bad picture pin-table
+	$(w22_make) views latency-table pin-table
+	$(w22_abstract_check)
+	$(w22_make) abstract-check-bad
+	cd $(W22_TREE) && $(PYTHON) flow/picture.py --def build/flow/final.def \
+		--lef $(subst fakeram_256x64,$(W128_RECORD_MACRO),$(GDS_LEFS)) \
+		--gates $(W22_GATE_CELL) --out doc/layout.png
 	cp $(W22_TREE)/doc/layout.png doc/layout-2.2.png
 	cp $(W22_TREE)/doc/latency.inc.rst doc/latency-2.2.inc.rst
 	cmp $(W22_TREE)/doc/pins.inc.rst doc/pins.inc.rst
