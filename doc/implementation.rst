@@ -821,7 +821,8 @@ project, with two stages of its own. The clock-tree stage
 before. A gated SRAM pin stays on its gate through a clock buffer placed at
 the pin, since an ICGx2 alone would drive the 25 fF pin with about 88 ps of
 slew at TT, and the gate's own clock input waits off the tree instead and is
-hung afterwards on a copy of the nearest leaf buffer. The register gates stay
+hung afterwards on a copy of the tree buffer one level above the nearest
+leaf, since the gate and its buffer stand for the leaf level. The register gates stay
 on the tree, and the tree builder balances them against the ungated sinks
 within the same caps: insertion at most 350 ps on clk_samp and 420 ps on the
 divided clocks at every sink behind a gate and every SRAM clock pin, and

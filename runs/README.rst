@@ -241,6 +241,46 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - as w21-2, 64.9%
 
+   * - w22-1
+     - release 2.2's first RTL (fd192b2)
+     - detailed route, GDS; whole sign-off: bench, coverage, rtl, goals and
+       record failed (46.17 mW at TT)
+     - +56 (flow); sign-off +60.5
+     - 0
+     - +8.3 (flow); sign-off +8.2
+     - 0
+     - 0
+     - 55,647 synthesized, 66.2%
+   * - w22-2
+     - 1cb378e with two clk_samp delay buffers
+     - detailed route; clock check failed (clk_samp to clk_qtr spread
+       84.9 ps, cap 80)
+     - +72.8 (flow)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 55,733 synthesized
+   * - w22-3
+     - 1cb378e
+     - detailed route, GDS, project checks; timing abstract 6.6 ps beyond its
+       limit on the record outputs' hold at FF, listed as pending
+     - as w22-4
+     - 0
+     - as w22-4
+     - 0
+     - 0
+     - 65,733 cells, 66.3%
+   * - w22-4
+     - the layout of w22-3 (2dcd6ca)
+     - whole sign-off with ``--record``: PASS, 29 checks, 46.37 mW at TT
+     - sign-off +50.3
+     - 0
+     - sign-off +5.0
+     - 0
+     - 0
+     - 65,733 cells, 66.3%
+
 Release runs and CI rehearsals
 ------------------------------
 
@@ -377,8 +417,14 @@ Records
   through the used spares.
 - :doc:`2026-12-22-w21-drc-windows`: further draws of the DRC windows on
   release 2.1's layout.
+- :doc:`2026-12-23-w21-power-breakdown`: release 2.1's power by unit and
+  register group, the load shares of the groups on the workload and the
+  break-even size of a clock gate.
+- :doc:`2026-12-23-w22-signoff`: release 2.2's clock gates, its four layout
+  runs, the power before and after, and its sign-off.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2
-(``ozona_trg_w128``) and of w21-2 (``ozona_trg_w128_eco``), each written by
-its whole sign-off with ``--record``.
+(``ozona_trg_w128``), of w21-2 (``ozona_trg_w128_eco``) and of w22-4
+(``ozona_trg_w128_lp``), each written by its whole sign-off with
+``--record``.

@@ -15,11 +15,37 @@ anew in release 1.0's die and pins. Release 2.0 is that grade with each bank
 of the decode table in one 256x128 SRAM (five SRAMs in all) and with spare
 cells for metal-only changes, laid out anew in the same die and pins. Release 2.1 is release 2.0 with the sticky
 bits of DESKEW_STATUS made write-1-to-clear, as a metal-only change that
-rewires 40 of release 2.0's spare cells.
+rewires 40 of release 2.0's spare cells. Release 2.2 is release 2.1's
+function at lower power, with 270 clock gates on the register groups that
+seldom load and on the two decode-table SRAMs, laid out anew in the same die
+and pins.
 
-![Layout of release 2.1: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the spare cells that release 2.1 uses marked](doc/layout-2.1.png)
+![Layout of release 2.2: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the 273 clock gates ringed in red](doc/layout-2.2.png)
 
 ## Status
+
+**Release 2.2, the power respin of release 2.1: SIGNOFF PASS** (w22-4, the
+layout of 2dcd6ca; see [doc/release-2.2.rst](doc/release-2.2.rst)). The whole
+sign-off of `signoff/ozona_trg_w128_lp.toml` with `--record` gave SIGNOFF PASS
+in func and shift at clk_samp 800 ps, 29 checks passed, with antenna,
+rebuilt, levels, faults and record not applicable
+([runs/2026-12-23-w22-signoff.rst](runs/2026-12-23-w22-signoff.rst)). Power
+on the workload at TT is 46.37 mW against the goal of 48.0 mW (release 2.1:
+52.00 mW), 14.09 mW of it in the standard cells (18.07 mW). Its RTL is
+release 2.1's with `derivative/power/rtl.patch`: one `ozona_clock_gate` per
+event queue entry, lane merge store slot, written register word, record skid
+entry, header copy word and record builder group, and one per decode-table
+SRAM, each enabled by its group's existing load condition. Release 2.1's
+testbench and unit testbenches pass on it unchanged, two test-mode
+testbenches of its own check every gate, and all 44 mutants of the gating
+are killed (`make w22-mutants`). The choice of groups rests on release 2.1's
+power by register group and their load shares on the workload
+([runs/2026-12-23-w21-power-breakdown.rst](runs/2026-12-23-w21-power-breakdown.rst)).
+`make w22` builds and signs it off, and `make signoff` builds all six
+releases. The release 2.2 column of the table quotes w22-4. One of the
+project's own checks is open: the timing abstract is 6.6 ps more
+pessimistic than the flat block on the record outputs' hold at FF, beyond
+its 3 ps limit (`signoff/pending`, row `w22-abstract`).
 
 **Release 2.1, DESKEW_STATUS write-1-to-clear as a metal-only change:
 SIGNOFF PASS** (w21-2, the layout of dadf742, with the bench of the release
@@ -174,6 +200,27 @@ Open, and not covered by the sign-off:
   divided clocks' and the shift mode's are in the latency table of the views
   and the integration notes.
 
+Open for release 2.2, the clock gates:
+
+- The timing abstract misses its 3 ps limit on one interface: on the record
+  outputs' hold at FF it is 6.6 ps more pessimistic than the flat block
+  beyond the reconvergence credit. Those outputs start at gated skid flops;
+  every other interface agrees within 0.9 ps. The cause inside the view
+  writer was not found. It stands in `signoff/pending` as `w22-abstract`.
+- Hold at FF has 5.0 ps of margin in sign-off (release 2.1: 9.7 ps), at an
+  AHB input port. Setup at SS has 50.3 ps.
+- A gated test input or a gated register without its own load condition
+  changes no port in functional mode. The test-mode testbenches in
+  `derivative/power/unit` catch those mutants (`make w22-mutants`), but the
+  sign-off counts only the top-level bench, whose runs hold `test_mode` at 0.
+- Power and IR drop rest on the limits' fixed SRAM power (24.0 mW of the
+  46.37) and on typical-only SRAM views, so they are estimates. The flow's
+  own power estimate before routing is a further estimate; on release 2.0's
+  database it came within 0.4% of the sign-off's figure.
+- DRC of release 2.2 was checked by the whole run's own draw of windows
+  only; no further `--seed` draws were run.
+- The open items of release 2.1 hold for release 2.2's function.
+
 Open for release 2.1, the metal-only change:
 
 - The queue bits take the clear at the clk_half edge that the deskew
@@ -256,38 +303,38 @@ Open for release 1.2, the grade:
 
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Source |
-|---|---|---|---|---|---|---|---|
-| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | as above |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | as above |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | whole sign-off goals and frozen |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
-| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | testbench queue_overflow, skew, review_cases |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | whole sign-off size, frozen |
-| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized | whole sign-off goals |
-| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | whole sign-off and `--seed` draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | whole sign-off |
-| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | design |
-| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | `make spare-check` |
-| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Release 2.2 (w22-4, 2dcd6ca) | Source |
+|---|---|---|---|---|---|---|---|---|
+| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | +50.3 ps / +4.38 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | +5.0 ps / +8.1 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | 341.7 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | 349.0 / 392.7 ps, the latter at bank 0's clock pin behind its gate; flops behind gates at most 346.4 / 376.9 ps | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | 67.6 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | 9 pairs timed, no exception, no multicycle; the gated registers' paths are single-cycle paths as before | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | 32.3 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | 1.01% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table against release 2.0 | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | 56.7% / 66.3% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | as limited | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | 1.97% (13.8 mV), estimate | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 46.4 mW at 800 ps (goal <= 48.0), 32.3 mW of it in the SRAMs, 14.1 mW in the cells, estimate | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | as release 2.1 | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | 55,733 synthesized, 65,733 placed with 1,276 spare cells and 273 clock gates | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized |  | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | 0, 0 | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (the whole run's draw only), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | whole sign-off |
+| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | design |
+| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free | `make spare-check` |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | 16, gated flops included; no spare flop in a chain | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | pass, on release 2.2's RTL | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps but on the record outputs' hold at FF (6.6 ps, pessimistic; pending) | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -300,11 +347,12 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/`, the derivative's SDC by mode in `w128/` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
 | `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset, spare cells |
-| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0) and of its metal-only change (release 2.1), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0), of its metal-only change (release 2.1) and of its power respin (release 2.2), the locked limits and the pending list |
 | `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
 | `grade/`, `designs/` | release 1.2: the grade's make rules and settings, and its design description |
 | `derivative/`, `designs/` | release 2.0: the memory patch, the derivative's make rules and settings, and its design description; `macros/` holds the 256x128's model |
 | `derivative/eco/`, `designs/` | release 2.1: the RTL and bench patches, the metal-only change's scripts (spare gate list, rewiring, routing beside held nets, splice) and make rules, and its design description; its cases are in `tests/cases/w21` and its mutants in `tests/cases/mutants_w21` |
+| `derivative/power/`, `designs/` | release 2.2: the clock gate patch, its clock-tree and repair stages, the flow's power estimate, the power breakdown, load share and break-even targets, its test-mode testbenches (`unit/`) and make rules, and its design description; its mutants are in `tests/cases/mutants_w22` and the breakdown's bad cases in `tests/cases/power_bad` |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -338,7 +386,10 @@ shows the spare cell check failing on its bad input, on a faulty patch table
 too. For release 2.1 it runs the model's tests and checks the generated
 cases, runs every unit testbench on 2.1's copy, shows release 2.0's RTL
 failing the clear case, and runs `signoff run --only lock,design,bench` on
-the copy. The grade's placement, early run and equivalence proof, and later
+the copy. For release 2.2 it runs `signoff run --only lock,design,bench` on
+its copy, release 2.1's unit testbenches and its own test-mode testbenches
+on that copy, and its flow through global placement with the floorplan check
+and the early sign-off run. The grade's placement, early run and equivalence proof, and later
 the derivative's early run and equivalence proof, left CI to keep it near 20
 minutes; `make signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
@@ -352,8 +403,10 @@ generated tables of the integration notes, runs the whole sign-off, and
 reports the worst paths; then it does the same for release 1.1's ECO, for
 the 1.25 GHz grade, for the 256x128 derivative, whose checks include the
 spare cells, and for release 2.1's metal-only change, whose spare, scan and
-floorplan checks read its patch table. `SIGNOFF_FLAGS=--record` or
-`--release` is passed to all five sign-off runs.
+floorplan checks read its patch table, and for release 2.2's clock gates,
+with its mutants and equivalence proof. `SIGNOFF_FLAGS=--record` or
+`--release` is passed to all six sign-off runs (`W22_SIGNOFF_FLAGS` can set
+release 2.2's apart).
 The release runs are recorded in [runs/README.rst](runs/README.rst) with
 their times.
 
@@ -388,6 +441,19 @@ are `make w21-tree`, `w21-cases` and `w21-cases-check`, `w21-unit-benches`,
 `w21-failing-case`, `w21-mutants`, `w21-bench`, `w21-synth`, `w21-eco`,
 `w21-final`, `w21-checks`, `w21-views`, `w21-signoff` (with the worst paths
 through the used spares) and `make w21` for all of them.
+
+Release 2.2 is built in `build/w22/tree`, whose RTL is release 2.1's with
+`derivative/power/rtl.patch` and whose testbench and model are release 2.1's,
+unchanged. It is laid out anew by the release flow with its own clock-tree
+and repair stages. Its targets are `make w22-tree`, `w22-bench`,
+`w22-unit-benches`, `w22-gate-benches` (the test-mode testbenches),
+`w22-mutants`, `w22-synth`, `w22-place`, `w22-ci-place`, `w22-early`,
+`w22-equiv`, `w22-cts`, `w22-estimate` (the flow's power estimate before
+routing), `w22-route`, `w22-final`, `w22-checks`, `w22-views`, `w22-signoff`
+and `make w22` for all of them. `make w21-power-breakdown`,
+`w22-power-breakdown`, `w21-load-share` and `gate-break-even` give the power
+by unit and register group of a sign-off run, the load shares of the groups
+on the workload, and the group size from which a gate pays.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
