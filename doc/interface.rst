@@ -41,6 +41,7 @@ scan_in        in    16     clk_samp  scan chain inputs (shift mode)
 scan_out       out   16     clk_samp  scan chain outputs
 scan_en        in    1      clk_samp  scan shift enable
 test_mode      in    1                1 in scan modes: clocks bypass the divider
+                                       and every clock gate stands open
 ============== ===== ====== ========= ==========================================
 
 East ports are timed against clk_qtr, whose phase the acquisition controller

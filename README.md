@@ -331,7 +331,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | whole sign-off |
 | SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | design |
-| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free | `make spare-check` |
+| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free, every cell within 25.0 um of a group | `make spare-check` |
 | Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | 16, gated flops included; no spare flop in a chain | `make scan-check` on the final netlist |
 | No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | pass, on release 2.2's RTL | `make four-state` |
 | Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps but on the record outputs' hold at FF (6.6 ps, pessimistic; pending) | `make abstract-check` |
