@@ -203,4 +203,6 @@ What failed or went unchecked
   gating are all killed by ``make w22-mutants``.
 - The estimate's netlist simulation starts every flop and latch at 0, since from X the
   hclk resets stay unknown in the cell models.
-- DRC was checked only by the whole run's own draw of windows.
+- DRC: the whole run's draw and 12 further draws checked 208 of the 238
+  windows, all clean (``runs/2026-12-23-w22-drc-windows.rst``); 30 are
+  unchecked.

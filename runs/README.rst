@@ -281,6 +281,16 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 65,733 cells, 66.3%
 
+   * - release-2.2
+     - 770de2b, clean clone
+     - all six releases rebuilt in one ``make signoff``; whole sign-offs
+       with the release bars: PASS
+     - sign-off +50.3 (release 2.2)
+     - 0
+     - sign-off +5.0 (release 2.2)
+     - as the runs above
+     - 0
+     - as w22-4, 66.3%
 Release runs and CI rehearsals
 ------------------------------
 
@@ -371,6 +381,33 @@ Release, run            Final DEF sha256
 2.1, w21-2              19570b874976128023530b2390afebcac4176ecec6f38493e09065458c260651
 ======================= ================================================================
 
+The release run of release 2.2 was one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of 770de2b, with the lock folder
+beside it, from 08:41 to 10:40 (119.5 minutes). It rebuilt all six releases
+from the committed files, ran release 2.2's 44 mutants and its equivalence
+proof, and passed all six sign-offs with the release bars (``ozona_trg`` 29
+checks, the other five 30 each). Release 2.2 took the release bars too,
+since its power goal is met (46.372 mW); the project's own ``w22-abstract``
+row in ``signoff/pending`` did not stop them. Every final DEF equals the one
+recorded above or in w22-4 byte for byte, and ``git status`` in the clone
+was clean:
+
+======================= ================================================================
+Release, run            Final DEF sha256
+======================= ================================================================
+1.0, route-6            6e425999e769b328bc44ed08e779ad50fdd110afcfb9435f9334013fc4d885c0
+1.1, eco-2              d957f5725b529d5dcbeaa489168c39445b32027a14a89947543effd3d630739f
+1.2, grade-2            34bc8799df27ff1305721355fc3617a45d1b5e9318221280298e6ec2eed69fde
+2.0, w128-2             ae613e234964274e9dc2d95e8db4ca0e5237de0682861204900a5012e575e084
+2.1, w21-2              19570b874976128023530b2390afebcac4176ecec6f38493e09065458c260651
+2.2, w22-4              5f231b516a84b403b291064d93b2b1859e65ace24c422597ec76bfe544fffaae
+======================= ================================================================
+
+A CI rehearsal of 770de2b, ``.ci/run`` in a fresh clone with an empty HOME,
+ran beside the release run's first part and passed in 13.3 minutes, with
+release 2.2's bench, unit and test-mode testbenches, placement and early run
+added.
+
 Records
 -------
 
@@ -422,6 +459,8 @@ Records
   break-even size of a clock gate.
 - :doc:`2026-12-23-w22-signoff`: release 2.2's clock gates, its four layout
   runs, the power before and after, and its sign-off.
+- :doc:`2026-12-23-w22-drc-windows`: further draws of the DRC windows on
+  release 2.2's layout.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2

@@ -41,8 +41,12 @@ testbenches of its own check every gate, and all 44 mutants of the gating
 are killed (`make w22-mutants`). The choice of groups rests on release 2.1's
 power by register group and their load shares on the workload
 ([runs/2026-12-23-w21-power-breakdown.rst](runs/2026-12-23-w21-power-breakdown.rst)).
-`make w22` builds and signs it off, and `make signoff` builds all six
-releases. The release 2.2 column of the table quotes w22-4. One of the
+`make w22` builds and signs it off. The release run of 770de2b in a fresh
+clone rebuilt all six releases in one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` of 119.5 minutes, with every final DEF byte for
+byte as recorded (release 2.2's is 5f231b51...), and gave SIGNOFF PASS for
+all six with the release bars ([runs/README.rst](runs/README.rst)). A CI
+rehearsal of the same commit with an empty HOME passed in 13.3 minutes. The release 2.2 column of the table quotes w22-4. One of the
 project's own checks is open: the timing abstract is 6.6 ps more
 pessimistic than the flat block on the record outputs' hold at FF, beyond
 its 3 ps limit (`signoff/pending`, row `w22-abstract`).
@@ -217,8 +221,10 @@ Open for release 2.2, the clock gates:
   46.37) and on typical-only SRAM views, so they are estimates. The flow's
   own power estimate before routing is a further estimate; on release 2.0's
   database it came within 0.4% of the sign-off's figure.
-- DRC of release 2.2 was checked by the whole run's own draw of windows
-  only; no further `--seed` draws were run.
+- DRC of release 2.2: the whole run's draw and 12 further draws checked 208
+  of the die's 238 windows, all clean; 30 stay unchecked, and 16 of the
+  earlier releases' seeds were not run for lack of time
+  ([runs/2026-12-23-w22-drc-windows.rst](runs/2026-12-23-w22-drc-windows.rst)).
 - The open items of release 2.1 hold for release 2.2's function.
 
 Open for release 2.1, the metal-only change:
@@ -327,7 +333,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | 55,733 synthesized, 65,733 placed with 1,276 spare cells and 273 clock gates | whole sign-off size, frozen |
 | ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized |  | whole sign-off goals |
 | Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (the whole run's draw only), pass | whole sign-off and `--seed` draws |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (208 of 238 windows), pass | whole sign-off and `--seed` draws |
 | Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | whole sign-off |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | whole sign-off |
 | SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | design |
