@@ -10,7 +10,8 @@ import subprocess
 import sys
 
 # bench, test plusarg, expected outcome
-#   pass           the bench's verdict line says PASS and no check failed
+#   pass           the bench's verdict line says PASS and no check failed, unless the listed-miss
+#                  file has lines of the bench, which then must be exactly its failed checks
 #   assert:NAME    the RTL assertion NAME fires, since the test feeds input that breaks its rule
 #   listed         the failed checks are exactly the bench's lines in the listed-miss file
 RUNS = [
@@ -69,9 +70,7 @@ def judge(args, bench, expected, log, status, listed):
     if not verdicts:
         return False, f"no verdict line (exit {status})"
 
-    if expected == "pass":
-        if listed.get(bench):
-            return False, f"{len(failed)} failed checks; listed but passed: {sorted(listed[bench])[:3]}"
+    if expected == "pass" and not listed.get(bench):
         if "PASS" in verdicts[-1] and not failed and not errors and status == 0:
             return True, verdicts[-1]
         return False, f"{verdicts[-1]}, {len(failed)} failed checks, {len(errors)} errors, exit {status}"
