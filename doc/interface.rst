@@ -71,12 +71,18 @@ ERROR is given, with no effect, for:
 A write to a read-only register or field is ignored and answered OKAY. IDLE
 and BUSY transfers get a zero-wait OKAY.
 
+When ``hresetn`` cuts an access in its data phase, the slave ends the access
+with ERROR inside the reset, so ``hreadyout`` can be low while ``hresetn`` is
+low, and after an ``hresetn`` pulse of one hclk cycle the ERROR's second cycle
+falls in the first hclk cycle after the release.
+
 Registers
 ---------
 
 All registers are 32 bits, in the clk_qtr domain, and reset by ``rst_n``. The
 one exception is the event queue overflow bits 29:27 of DESKEW_STATUS, which
-are clk_half flags of the queues, read at a clk_qtr edge.
+are clk_half flags of the queues, read at a clk_qtr edge. A write acts in one
+clk_qtr cycle between its address phase and the end of its data phase.
 Bits not listed read 0 and ignore writes. RW fields read back what was
 written. W1 bits act when written with 1 and read 0. A W1C bit is cleared by
 a write of 1 and kept by a write of 0.
@@ -88,13 +94,21 @@ Address      Name              Type   Reset      Fields
                                                  release, 7:0 revision
 0x0004       CTRL              RW     0x0000030B see below
 0x0008       DESKEW_SET        RW     0          22:16 d2, 14:8 d1, 6:0 d0
-0x000C       DESKEW_STATUS     RO/W1C 0          22:0 as DESKEW_SET (applied delays),
+0x000C       DESKEW_STATUS     RO/W1C 0          22:0 delays as in DESKEW_SET,
                                                  24 locked, 25 out of range,
                                                  26 alignment error, 29:27 event
                                                  queue overflow of trio 2, 1, 0.
-                                                 Bits 29:25 are sticky, RO up to
-                                                 release 2.0 and W1C in 2.1
-0x0010       ACQ_QUIET         RW     72         7:0 quiet window in clk_qtr cycles
+                                                 Bits 22:0 are the applied delays in
+                                                 programmed mode. In automatic mode
+                                                 they are the delays last measured
+                                                 (0 after rst_n), and bit 24 shows
+                                                 whether they are applied. Bits 29:25
+                                                 are sticky, RO up to release 2.0 and
+                                                 W1C in 2.1
+0x0010       ACQ_QUIET         RW     72         7:0 quiet window in clk_qtr cycles,
+                                                 at least the largest skew between
+                                                 the enabled trios (see Deskew in
+                                                 :doc:`specification`)
 0x0014       TRIG_CTRL         RW     0          0 enable, 1 rearm, 2 sequence
 0x0018       TRIG_SETS         RW     0          11:0 set_a, 27:16 set_b
 0x001C       TRIG_TIMEOUT      RW     0          23:0 timeout in clk_qtr cycles
@@ -105,12 +119,16 @@ Address      Name              Type   Reset      Fields
                                                  (low 32 bits of the timestamp)
 0x0028       REC_STATUS        RO     0          1:0 bank 0 state, 3:2 bank 1 state,
                                                  4 bank being filled
-0x002C       REC_COUNT         RO     0          8:0 records in bank 0,
-                                                 24:16 records in bank 1
+0x002C       REC_COUNT         RO     0          8:0 records written into bank 0
+                                                 since it was last empty, 24:16 the
+                                                 same for bank 1
 0x0030       REC_RELEASE       W1     0          0 release bank 0, 1 release bank 1
 0x0034       OVERFLOW          RC     0          15:0 dropped records (saturating)
 0x0038       SYNC_LOSS         RC     0          7:0, 15:8, 23:16 loss events of
-                                                 trio 0, 1, 2 (saturating)
+                                                 trio 0, 1, 2 (saturating). A burst
+                                                 stopped by div_sync, a lanes change
+                                                 or a clear of acq_enable counts one
+                                                 loss event or none
 0x003C       PACKETS           RO     0          31:0 records written (wraps)
 0x0040       REALIGN           RC     0          7:0 div_sync realignments
 0x0100+32m   MATCH_MODE m      RW     0          1:0 mode (0 off, 1 header,
@@ -140,7 +158,9 @@ Bits  Name             Reset Use
 4     rec_hold         0     hold full banks for table reads instead of
                              streaming them
 5     flush            0     W1: hand over the bank being filled
-9:8   lanes            3     enabled trios (1 to 3; 0 acts as 3)
+9:8   lanes            3     enabled trios (1 to 3; 0 acts as 3). Any change
+                             of the field, 0 to 3 included, restarts
+                             acquisition
 ===== ================ ===== ==================================================
 
 The reset value of ``deskew_program`` is 1 with all delays 0, so aligned trios
@@ -161,7 +181,7 @@ it is ignored, and the sticky bits are cleared by ``rst_n`` only. In release
 
 ID reads 0x4F5A0100 in release 1.0. Release 1.1 adds the event queue
 overflow bits of DESKEW_STATUS and reads 0x4F5A0101, as do releases 1.2 and
-2.0. Release 2.1 reads 0x4F5A0102.
+2.0. Releases 2.1, 2.2 and 2.3 read 0x4F5A0102.
 
 TRIG_INFO's delay field is the trio's applied delay when the trigger is
 raised. A write of TRIG_CTRL in the cycle in which a trigger clears
@@ -205,7 +225,8 @@ Requests that can meet
 |                                                 | next sync word                     |
 +-------------------------------------------------+------------------------------------+
 | Skew beyond 100 clk_qtr cycles (automatic mode) | out-of-range flag; acquisition     |
-|                                                 | starts again                       |
+|                                                 | starts again, given an ACQ_QUIET   |
+|                                                 | of at least the skew               |
 +-------------------------------------------------+------------------------------------+
 | Timeout expires on the cycle B matches          | B exactly ``timeout`` cycles after |
 |                                                 | A is an event; one cycle later it  |

@@ -47,13 +47,22 @@ after each reset.
 
 Every ``div_sync`` restarts the time base, so every trio drops its framing and
 re-acquires, the deskew re-acquires, and a packet in progress is recorded as
-truncated. If the divider was out of phase, the divided clocks are held low
-until the first edge ``j + 1 + 4k`` that comes at least four clk_samp edges
-after their last rising edge. A divided cycle is then stretched but never
-shortened, the count of the first clk_qtr cycle is the ``k`` of that edge
-(1 when edge ``j + 1`` was skipped), and the REALIGN counter counts the event.
-A ``div_sync`` during reset sets the divider's phase directly, without
-waiting for alignment, so the divider's power-up state is cleared.
+truncated. Words read before the restart raise no trigger and do not arm the
+sequencer, and the restart disarms it. If the divider was out of phase, the
+divided clocks are held low until the first edge ``j + 1 + 4k`` that comes at
+least four clk_samp edges after their last rising edge. A divided cycle is then
+stretched but never shortened, the count of the first clk_qtr cycle is the
+``k`` of that edge (1 when edge ``j + 1`` was skipped), and the REALIGN counter
+counts the event.
+
+A ``div_sync`` during reset sets the divider's phase directly, without waiting
+for alignment, so the divider's power-up state is cleared. It counts as during
+reset while the clk_qtr domain is in reset, which ends at the second rising
+edge of clk_qtr after ``rst_n`` rises, 5 to 8 clk_samp edges after it (4 to 10
+when such a ``div_sync`` moves the divider). Later ones follow the rule above.
+A ``div_sync`` during reset gives the timestamp no origin, so the acquisition
+controller pulses ``div_sync`` again at least 11 clk_samp edges after
+``rst_n`` rises.
 
 Line coding
 -----------
@@ -133,13 +142,11 @@ symbols form word 0 of the packet on that trio, the seven after them word 1,
 and so on.
 
 A locked framer goes back to hunting at a symbol error and at the end of a
-burst. A partly received word is then dropped, and the trio's *loss* event
-ends its part of the packet. The normal end of every burst is therefore a loss
-event too, and the SYNC_LOSS counters count bursts as well as errors. A loss
-after a packet's last word (in the fill or the post symbols) does not cut the
-packet. A locked framer does not search for the sync
-word. The time of the sync word, and of each word, is the time of its last
-symbol.
+burst. A partly received word is then dropped, and the trio's *loss* event ends
+its part of the packet. The normal end of every burst is therefore a loss event
+too, and the SYNC_LOSS counters count bursts as well as errors. A locked framer
+does not search for the sync word. The time of the sync word, and of each word,
+is the time of its last symbol.
 
 Demapping
 ~~~~~~~~~
@@ -205,34 +212,42 @@ trio's deskew delay, and a word's *aligned cycle* is ``k + d_t``.
 
 In automatic mode (``deskew_program = 0``) the delays are measured. The
 packet whose sync words complete the measurement is not recorded or matched,
-because its words were read before the delays were known.
+because its words were read before the delays were known. The packet after it
+is recorded, even when it follows back to back.
 
 1. Acquisition waits until no enabled trio has seen a sync word for
-   ``acq_quiet`` clk_qtr cycles (default 72).
+   ``acq_quiet`` clk_qtr cycles (default 72). The window starts again at every
+   restart cause listed below and at every sync word of an enabled trio. After
+   an out-of-range event or an alignment error it runs from the last sync word
+   seen.
 2. It then takes the next sync word of each enabled trio. If all arrive within
    100 clk_qtr cycles of the first, ``d_t`` is the latest trio's cycle minus
    trio ``t``'s cycle, and the deskew is locked. Otherwise the out-of-range flag
    is set and acquisition starts again at step 1.
 
-The quiet window pairs the sync words of one packet: packets whose starts are
-less than ``acq_quiet`` plus the skew apart never let acquisition start, so a
-wrong pairing is never made. Under such dense traffic the delays must be
-programmed.
+The quiet window pairs the sync words of one packet. It must be at least the
+largest skew between the enabled trios, in clk_qtr cycles between their sync
+words. The default of 72 covers 1,024 UI, which is 68 clk_qtr cycles at
+4.0 Gsym/s and within the 100-cycle range. A shorter window can let a late
+trio's sync word open the measurement and pair it with the next packet's.
+Packets whose starts are less than ``acq_quiet`` plus the skew apart never let
+acquisition start, and under such dense traffic the delays must be programmed.
 
 While locked, every packet's sync words must reach the same aligned cycle on
-all enabled trios, within one cycle. A packet that misses this is recorded as
-truncated, the alignment error flag is raised, and acquisition starts again.
+all enabled trios, within one cycle. A packet that misses this raises the
+alignment error flag, acquisition starts again, and the packet is recorded as
+the lane merge below describes.
 In programmed mode (``deskew_program = 1``) the delays are the register values
 and no alignment error restarts acquisition. A delay above 100 is taken as 100.
-A change of the applied delays takes effect at once, and a packet in progress
-is then recorded as truncated.
+A change of the applied delays takes effect at once. The one row that the read
+side takes with the old delays after the change is left out, so a packet in
+progress is recorded as truncated, and a packet whose sync words lie in the
+rows read with the new delays is recorded.
 
 ``deskew_restart``, a ``div_sync``, a change of ``lanes`` or ``deskew_program``,
 and ``acq_enable`` going low all restart acquisition. A write of CTRL that
 changes only ``rec_enable``, ``rec_hold`` or the W1 bits does not. No packet is recorded or
 matched while the deskew is not locked.
-
-At 4.0 Gsym/s, 1,024 UI is 68 clk_qtr cycles, within the 100-cycle range.
 
 Each trio's sync, loss and code-error flags cross to the read side in a
 queue of 64 entries, one entry per clk_half cycle that has any flag. The
@@ -242,9 +257,12 @@ clk_half edge in the middle of cycle ``k + 5``. Both leave at the clk_qtr edge
 that ends cycle ``k + d_t + 6``, when the read side has passed their row.
 Here ``d_t`` is the delay that the read side applies, which is 100 in
 automatic mode until the deskew is locked. The read side takes at most two
-entries at a clk_qtr edge, oldest first, so when the delay falls (at lock, for
-example) the entries whose rows it has already passed leave two at each
-clk_qtr edge. After a ``div_sync``, every entry in the queue leaves at each
+entries at a clk_qtr edge, oldest first. When the delay falls (at lock, for
+example), the entries of the rows that the new delay skips leave two at each
+clk_qtr edge, from the edge at which the new delays apply. Until they have
+left, the rows read with the new delays lose their flags. More than four such
+entries on a trio (code errors in the measurement packet, for example) can
+cost the packets that start in the first rows after the lock. After a ``div_sync``, every entry in the queue leaves at each
 clk_qtr edge that ends one of the first eight clk_qtr cycles of the new time
 base. The shortest packets back to back (a short packet, no fill, one idle
 clk_samp cycle between bursts) put two entries in the queue every 3.6 rows, so
@@ -297,21 +315,29 @@ Lane merge and packet order
 
 The lane merge rebuilds each packet once the deskew is locked. A packet starts
 when every enabled trio has given a sync word in the same aligned cycle
-(within one). Its header words come from each trio, and its payload words in
-the order ``i`` above. The merge may hold a word until the words before it
-in packet order have arrived, because a trio whose sync word ended late in a
-row gives its words one row later.
+(within one), the packet's window. Its header words come from each trio, and
+its payload words in the order ``i`` above. The merge may hold a word until the
+words before it in packet order have arrived, because a trio whose sync word
+ended late in a row gives its words one row later.
 
 A packet ends after its footer (long packet), after the header words (short
-packet), or when a trio's loss event comes first (truncated). Words after the
-end are ignored until the next packet starts.
+packet), or when a trio's loss event comes first (truncated). A trio's loss
+cuts the packet only while the packet still needs a word from that trio, so a
+loss in the trio's fill or post symbols does not. Words after the end are
+ignored until the next packet starts.
+
+A packet whose sync words miss the window is recorded as truncated. A window
+without trio 0's sync word gives no record, only the alignment error. Until a
+packet whose sync words all meet the window, records may be complete,
+truncated or absent and may join bursts of two packets.
 
 Header
 ~~~~~~
 
 Each of the up to six header copies (two per trio) is checked against its
 CRC. The packet's header is the first copy with a good CRC, in the order trio
-0 copy 1, trio 0 copy 2, trio 1 copy 1, and so on. If no copy is good, the
+0 copy 1, trio 0 copy 2, trio 1 copy 1, and so on. Copies whose three words
+did not arrive before the packet ends are passed over. If no copy is good, the
 packet has no header and is not matched. It ends at its first loss event, and
 its record has the header flag clear, the truncated flag set, the payload CRC
 flag clear, a footer of 0, and the bad-copy count of the copies whose three
@@ -331,6 +357,10 @@ has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
   the order ends later. For example, with both of trio 0's copies bad and
   trio 0 late within a row, trio 1's copy 1 is used, but the choice waits
   for trio 0's copy 2, so the matched word is that copy's H2 on trio 0.
+  When the packet is cut before a copy earlier than the one used is complete,
+  the header is chosen at the cut. It is matched only if its trigger can still
+  be raised 13 clk_qtr cycles after the matched word's aligned cycle, and a
+  later cut leaves the packet unmatched, with bit 120 of its record clear.
 - Mode 2, payload window: at every payload word ``i >= 3`` of a long packet
   (the footer excluded), the key is ``{P[i], P[i-1], P[i-2], P[i-3]}``, with
   ``P[i-3]`` in bits 15:0. The matched word is ``P[i]``.
@@ -339,23 +369,25 @@ has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
 A match's aligned cycle, trio and fine position are those of its matched
 word.
 
-The sequencer works in aligned cycles. With ``sequence = 0`` every match of a
-matcher in ``set_a`` is an event. With ``sequence = 1`` a match in ``set_a``
+The sequencer works in aligned cycles. Matches are judged in packet order, each
+at the aligned cycle of its matched word. With ``sequence = 0`` every match of
+a matcher in ``set_a`` is an event. With ``sequence = 1`` a match in ``set_a``
 arms it, and a match in ``set_b`` whose aligned cycle is 1 to ``timeout``
 cycles after the arming match's is an event. A later ``set_a`` match restarts
 the window. A ``set_b`` match in the arming cycle, or more than ``timeout``
-cycles after it, is no event, and the sequencer then waits for ``set_a``
-again. A ``set_b`` match exactly ``timeout`` cycles after the arming match is
-an event. After an event the sequencer stays armed, so a further ``set_b``
-match inside the same window is another event. Within one matched word a
-``set_b`` match is judged before a ``set_a`` match.
+cycles after it, is no event, and the sequencer then waits for ``set_a`` again.
+A ``set_b`` match exactly ``timeout`` cycles after the arming match is an
+event. After an event the sequencer stays armed, so a further ``set_b`` match
+inside the same window is another event. Within one matched word a ``set_b``
+match is judged before a ``set_a`` match.
 
 While ``trig_enable`` is set, an event in aligned cycle ``K`` raises
 ``trig_valid`` for the single clk_qtr cycle ``K + 13``. With several events in
 one aligned cycle, the one whose matched word comes first in packet order
 wins, and among matchers on the same word the lowest number. ``trig_src`` is
 the matcher's number, and ``trig_pos`` the matched word's fine position. If
-``rearm`` is clear, the first trigger clears ``trig_enable``.
+``rearm`` is clear, the first trigger raised clears ``trig_enable``, and
+events judged but not yet raised are then dropped.
 
 The trigger is 13 clk_qtr cycles (48.9 ns) after the clk_qtr cycle that holds
 the matched word's last sample, plus that trio's deskew delay. The trio and
