@@ -14,7 +14,13 @@ W22_TREE := $(W22_DIR)/tree
 W22_FLOW := $(W22_TREE)/build/flow
 W22_CONFIG := signoff/ozona_trg_w128_lp.toml
 W22_PATCH := derivative/power/rtl.patch
+# Release number of the copies in doc/, and the key of the abstract's row in signoff/pending
+W22_RELEASE := 2.2
+W22_ROW := w22
+# Unit testbench checks that must fail on this copy's RTL
+W22_UNIT_MISSES := eco/unit_misses.txt
 W22_SETTINGS := $(W128_SETTINGS) derivative/power/settings.tcl
+# Stages of the copy's own, each in place of the release flow's stage of the same name
 W22_STAGES := derivative/power/cts.tcl derivative/power/repair.tcl
 W22_LINKS := Makefile design.json designs checks tools macros signoff eco grade derivative
 include derivative/power/analysis.mk
@@ -36,15 +42,18 @@ $(W22_TREE)/ready: $(W22_DIR)/tree.stamp
 		$(W22_TREE)/flow $@
 	mkdir -p $(W22_TREE)/constraints $(W22_TREE)/flow $(W22_TREE)/doc $(W22_FLOW)
 	cp -r $(W21_TREE)/rtl $(W22_TREE)/rtl
-	patch -s -p1 -d $(W22_TREE) < $(W22_PATCH)
+	for patch_file in $(W22_PATCH); do patch -s -p1 -d $(W22_TREE) < $$patch_file || exit 1; done
 	for name in tb model tests; do ln -sfn $(CURDIR)/$(W21_TREE)/$$name $(W22_TREE)/$$name || exit 1; done
 	for name in $(W22_LINKS); do ln -sfn $(CURDIR)/$$name $(W22_TREE)/$$name || exit 1; done
 	ln -s $(CURDIR)/constraints/w128/func.sdc $(W22_TREE)/constraints/func.sdc
 	ln -s $(CURDIR)/constraints/w128/shift.sdc $(W22_TREE)/constraints/shift.sdc
 	for file in flow/*; do \
-		case $$file in flow/settings.tcl) ;; \
-		flow/cts.tcl | flow/repair.tcl) ln -s $(CURDIR)/derivative/power/$$(basename $$file) $(W22_TREE)/$$file || exit 1 ;; \
-		*) ln -s $(CURDIR)/$$file $(W22_TREE)/$$file || exit 1 ;; esac; \
+		[ $$file != flow/settings.tcl ] || continue; \
+		target=$(CURDIR)/$$file; \
+		for stage in $(W22_STAGES); do \
+			if [ $$(basename $$stage) = $$(basename $$file) ]; then target=$(CURDIR)/$$stage; fi; \
+		done; \
+		ln -s $$target $(W22_TREE)/$$file || exit 1; \
 	done
 	cat $(W22_SETTINGS) > $(W22_TREE)/flow/settings.tcl
 	touch $@
@@ -53,14 +62,14 @@ w22-tree: $(W22_TREE)/ready
 
 # Release 2.1's bench on release 2.2's RTL at the grade's period, by the sign-off command
 w22-bench: $(W22_TREE)/ready
-	signoff run $(W22_CONFIG) --only lock,design,bench --out build/signoff/w22_bench
+	signoff run $(W22_CONFIG) --only lock,design,bench --out build/signoff/$(W22_ROW)_bench
 
 # Every unit testbench of release 2.1 on the copy, or on another tree with rtl/ and tb/unit/
 W22_UNIT_TREE ?= $(W22_TREE)
 W22_UNIT_DIR ?= $(W22_DIR)/unit
 w22-unit-benches: $(W22_TREE)/ready unit-lists
 	rm -rf $(W22_UNIT_DIR)
-	$(call eco_unit_run,$(W22_UNIT_TREE),eco/unit_misses.txt,$(W22_UNIT_DIR)) --also $(W21_UNIT_RUNS)
+	$(call eco_unit_run,$(W22_UNIT_TREE),$(W22_UNIT_MISSES),$(W22_UNIT_DIR)) --also $(W21_UNIT_RUNS)
 
 # One run of the top testbench on an RTL folder, with the cell and memory models:
 # make w22-sim W22_SIM_RTL=FOLDER W22_SIM_TEST=NAME W22_SIM_OUT=FOLDER [W22_SIM_EXTRA=FILES]
@@ -116,17 +125,18 @@ w22-checks: w22-final
 	$(w22_make) $(W22_CHECKS) SIGNOFF_CONFIG=$(W22_CONFIG) FOUR_STATE_PERIOD=$(W128_PERIOD_NS)
 	$(w22_make) scan-check SCAN_NETLIST=build/flow/final.v
 	$(w22_make) scan-table
-	cp $(W22_TREE)/doc/scan.inc.rst doc/scan-2.2.inc.rst
+	cp $(W22_TREE)/doc/scan.inc.rst doc/scan-$(W22_RELEASE).inc.rst
 	$(w22_make) spare-check spare-table
-	cp $(W22_TREE)/doc/spares.inc.rst doc/spares-2.2.inc.rst
+	cp $(W22_TREE)/doc/spares.inc.rst doc/spares-$(W22_RELEASE).inc.rst
 
 # Hand-off views of release 2.2, with the check of the timing abstract, and the picture
 # with the clock gates marked. A miss of the abstract check stands in signoff/pending as
-# w22-abstract with its figure, and the row must go once the check passes.
+# $(W22_ROW)-abstract with its figure, and the row must go once the check passes.
 w22_abstract_check = if $(w22_make) abstract-check; then \
-		! grep '^w22-abstract ' signoff/pending; \
+		! grep '^$(W22_ROW)-abstract ' signoff/pending; \
 	else \
-		grep '^w22-abstract ' signoff/pending || { echo "the abstract check failed, and signoff/pending has no w22-abstract row"; exit 1; }; \
+		grep '^$(W22_ROW)-abstract ' signoff/pending \
+			|| { echo "the abstract check failed, and signoff/pending has no $(W22_ROW)-abstract row"; exit 1; }; \
 	fi
 W22_GATE_CELL := ICGx2_ASAP7_75t_L
 w22-views: w22-final
@@ -136,14 +146,14 @@ w22-views: w22-final
 	cd $(W22_TREE) && $(PYTHON) flow/picture.py --def build/flow/final.def \
 		--lef $(subst fakeram_256x64,$(W128_RECORD_MACRO),$(GDS_LEFS)) \
 		--gates $(W22_GATE_CELL) --out doc/layout.png
-	cp $(W22_TREE)/doc/layout.png doc/layout-2.2.png
-	cp $(W22_TREE)/doc/latency.inc.rst doc/latency-2.2.inc.rst
+	cp $(W22_TREE)/doc/layout.png doc/layout-$(W22_RELEASE).png
+	cp $(W22_TREE)/doc/latency.inc.rst doc/latency-$(W22_RELEASE).inc.rst
 	cmp $(W22_TREE)/doc/pins.inc.rst doc/pins.inc.rst
 
 # The frozen table compares release 2.2 with release 2.0's final layout
 w22-signoff: w22-checks w22-views w128-final
 	signoff run $(W22_CONFIG) $(W22_SIGNOFF_FLAGS)
-	$(w22_make) worst-paths SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/ozona_trg_w128_lp/parasitics
+	$(w22_make) worst-paths SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/$(basename $(notdir $(W22_CONFIG)))/parasitics
 
 # The release bars apply to release 2.2 only once its power goal is met
 W22_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -180,7 +190,7 @@ w22-mutants: $(W22_TREE)/ready unit-lists
 			if [ -n "$$found" ]; then caught="$$test: $$found"; break; fi; \
 		done; \
 		if [ -z "$$caught" ]; then \
-			$(call eco_unit_run,$$folder/tree,eco/unit_misses.txt,$$folder/unit) --also $(W21_UNIT_RUNS) \
+			$(call eco_unit_run,$$folder/tree,$(W22_UNIT_MISSES),$$folder/unit) --also $(W21_UNIT_RUNS) \
 				> $$folder/unit.txt 2>&1 || true; \
 			grep -q ' unit runs as expected$$' $$folder/unit.txt || grep -q '^FAIL ' $$folder/unit.txt \
 				|| { echo "NO RESULT $$name"; tail -5 $$folder/unit.txt; exit 1; }; \
