@@ -839,3 +839,82 @@ Ideas are judged before routing with the flow's own power estimate
 estimated parasitics and the workload's activity on that netlist, at TT. It
 is an estimate. The sign-off's power check needs extracted parasitics and
 runs only on a routed layout.
+
+Release 2.3: repairs
+--------------------
+
+Release 2.3 is release 2.2 with five faults of the RTL repaired, each where
+its cause lies, with ``derivative/repair/rtl.patch`` on release 2.2's RTL.
+The register map, the ID and the clock gates are release 2.2's.
+
+Deskew read side
+~~~~~~~~~~~~~~~~
+
+The register file returns a row one clk_qtr cycle after its address, so the
+row readers address it with the delay that the deskew control is about to
+apply, a cycle ahead of ``read_delay``. Every row then reaches the lane merge
+together with the delay it was read with, except the one row of the cycle
+after a change, which ``resync`` blanks for one cycle. When the delay falls, the queue entries of the rows that it skips leave two a
+cycle from the cycle of the change, so the first row read with the new delay
+finds its own entries at the queue's head in most traffic.
+
+Lane merge and records
+~~~~~~~~~~~~~~~~~~~~~~
+
+A packet with no words (a burst of its sync word alone) hands the merge to
+the next packet in the cycle in which it is cut, and the sync words that
+arrive while the window waits for the merge open the next window at once. A
+packet with words hands over only when a sync word would otherwise be left
+out, and only once its header words are taken, because the header parser
+decides a packet cut inside its header at a cut without a start. The record
+builder's held register drives ``record_valid`` and ``record_data`` directly
+and takes the next record in the cycle it sends one, so it closes a record in
+every clk_qtr cycle.
+
+Time base restarts in the trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger takes ``restart_qtr`` from the time base instead of guessing a
+restart from a jump of the count. The rows that reach the merge in the
+restart cycle and the next were read with the old count, and the merge ends
+its packet and empties its store in the cycle after the restart, so a packet
+holds words of one side of the restart only. The packet open at the restart,
+and any packet that starts in the two cycles after it, is marked stale, and
+its matches are dropped ahead of the sequencer however long the header
+parser or the payload window held them. The restart disarms the sequencer
+and clears the release slots.
+
+Header chosen at the cut
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A header chosen when the packet is cut before a copy of higher rank is
+complete is matched as well when its event can still be released on time:
+its match passes two registers before the release, which takes events up to
+a lag of 12 cycles, so it is made up to a lag of 10. Only copies that arrived
+in the packet count for the matched word, since a copy cut before its H2
+holds the row of an earlier packet.
+
+Divider after reset
+~~~~~~~~~~~~~~~~~~~
+
+The divider loads its phase directly only for a ``div_sync`` sampled while
+the clk_qtr domain is in reset. ``rst_qtr`` is registered on clk_samp beside
+``div_sync`` for that, a single-cycle path between the two synchronous
+clocks. A load moves the phase while the deskew writer's half-slot pipeline
+still carries the old one for up to three clk_half cycles, which can outlast
+``rst_qtr`` but never ``rst_samp``, so the clear-edge assertion of the event
+queues rests until ``rst_samp`` is released. No clear can reach a queue
+before then, because the register bridge stays in reset until the clk_samp
+domain has left it.
+
+Layout
+~~~~~~
+
+Release 2.2's flow builds release 2.3 in its own copy, with one further
+stage of its own. ``test_mode`` and ``scan_en`` are constant in each mode, so
+the timer gives their nets no slew, and the repair stage leaves their trees
+as synthesis and placement made them, though the slew limit holds on them
+too. The ECO stage (``derivative/repair/eco.tcl``) lifts the case analysis on the
+two ports of the routed database, repairs slew and capacitance with the
+flow's margins, sets the case analysis back for the timing rounds, and
+routes the changed nets again.

@@ -87,7 +87,9 @@ controller:
 3. releases ``rst_n`` (and ``hresetn`` on the fabric's side) at least four
    clk_samp cycles later;
 4. pulses ``div_sync`` again whenever it needs the record timestamps to count
-   from a known edge.
+   from a known edge, the first time at least 11 clk_samp edges after
+   ``rst_n`` rises, because an earlier one counts as during reset and gives
+   the timestamps no origin.
 
 Each reset is synchronized inside the block per domain, and no port takes a
 transfer while the logic behind it is in reset (the AHB slave answers ERROR).
@@ -337,6 +339,39 @@ What changes for the top level:
 
 ``make w22-views`` builds release 2.2's hand-off set into
 ``build/w22/tree/build/views``, with the same views as above.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with five faults of its RTL repaired (the release
+note lists them), laid out anew at 1.25 GHz. Its register map and ID
+(0x4F5A0102) are release 2.2's. Its die, core, pins, pin shapes and pin order
+are release 2.0's, held by the sign-off's frozen table, so the pin table
+above is the same file, and the port budgets and clocks are release 2.0's.
+
+What changes for the top level:
+
+- Nothing at the pins or in the register map. Triggers and records follow
+  the specification where release 2.2 did not: the packet after the
+  measurement packet, sync-only bursts, a ``div_sync`` in traffic, a packet
+  cut inside its header words and a ``div_sync`` just after ``rst_n``.
+- Each record leaves one clk_qtr cycle earlier after its packet ends.
+- The block holds release 2.2's 273 clock gates. The clock insertion delays
+  are release 2.3's own:
+
+.. include:: latency-2.3.inc.rst
+
+- The scan chains are release 2.3's own, with every functional flop and
+  none of the spare flops:
+
+.. include:: scan-2.3.inc.rst
+
+- The block carries release 2.0's spare cell plan, every spare free:
+
+.. include:: spares-2.3.inc.rst
+
+``make w23-views`` builds release 2.3's hand-off set into
+``build/w23/tree/build/views``, with the same views as above.
 
 Power and IR drop
 -----------------

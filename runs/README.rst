@@ -291,6 +291,27 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - as the runs above
      - 0
      - as w22-4, 66.3%
+
+   * - w23-1
+     - release 2.3's RTL (5f2aaf9)
+     - detailed route, GDS, project checks; whole sign-off: electrical
+       failed (13 pins of test_mode's tree over the slew limit at SS, by up
+       to 5.7 ps)
+     - +22.5 (flow); sign-off +26.2
+     - 0
+     - +5.8 (flow); sign-off +4.0
+     - 0
+     - 0
+     - 56,024 synthesized, 66.3%
+   * - w23-2
+     - w23-1 with release 2.3's ECO stage (2 cells resized)
+     - whole sign-off with ``--record``: PASS, 29 checks, 46.05 mW at TT
+     - sign-off +26.2
+     - 0
+     - sign-off +4.0
+     - 0
+     - 0
+     - 65,316 cells, 66.3%
 Release runs and CI rehearsals
 ------------------------------
 
@@ -461,9 +482,12 @@ Records
   runs, the power before and after, and its sign-off.
 - :doc:`2026-12-23-w22-drc-windows`: further draws of the DRC windows on
   release 2.2's layout.
+- :doc:`2026-12-24-w23-repairs`: release 2.3's five repairs with their
+  testbenches before and after, its two layout runs, the slew of the
+  constant nets and the ECO stage that repairs it, and its sign-off.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2
-(``ozona_trg_w128``), of w21-2 (``ozona_trg_w128_eco``) and of w22-4
-(``ozona_trg_w128_lp``), each written by its whole sign-off with
-``--record``.
+(``ozona_trg_w128``), of w21-2 (``ozona_trg_w128_eco``), of w22-4
+(``ozona_trg_w128_lp``) and of w23-2 (``ozona_trg_w128_fix``), each written
+by its whole sign-off with ``--record``.

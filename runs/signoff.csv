@@ -84,6 +84,24 @@ ozona_trg_w128_eco,setup_slack_ns,0.015573
 ozona_trg_w128_eco,synth_cells,55263
 ozona_trg_w128_eco,timed_endpoints,60172
 ozona_trg_w128_eco,wire_length_um,434375
+ozona_trg_w128_fix,bench_cycles,46649
+ozona_trg_w128_fix,bench_decoded_gsym_s,4.8864
+ozona_trg_w128_fix,bench_lost_packets,0
+ozona_trg_w128_fix,bench_stream_gap_cycles,0
+ozona_trg_w128_fix,cell_area_um2,9746.39
+ozona_trg_w128_fix,cell_power_mw,13.7725
+ozona_trg_w128_fix,core_area_um2,20370
+ozona_trg_w128_fix,die_area_um2,21629.7
+ozona_trg_w128_fix,excepted_endpoints,190
+ozona_trg_w128_fix,exceptions,9
+ozona_trg_w128_fix,hold_slack_ns,0.004038
+ozona_trg_w128_fix,max_delays_ns,3.2
+ozona_trg_w128_fix,period_ns,0.8
+ozona_trg_w128_fix,power_mw,46.0468
+ozona_trg_w128_fix,setup_slack_ns,0.026242
+ozona_trg_w128_fix,synth_cells,56024
+ozona_trg_w128_fix,timed_endpoints,60682
+ozona_trg_w128_fix,wire_length_um,440089
 ozona_trg_w128_lp,bench_cycles,46649
 ozona_trg_w128_lp,bench_decoded_gsym_s,4.8864
 ozona_trg_w128_lp,bench_lost_packets,0

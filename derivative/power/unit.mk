@@ -1,15 +1,17 @@
-# Test-mode benches of release 2.2's clock gates, included by derivative/power/power.mk
+# Benches of release 2.2's clock gates, included by derivative/power/power.mk: two in test
+# mode, and the event queue's gated entries at a full queue
 
 W22_GATE_SEED := 1
-W22_GATE_BENCHES := clock_gates registers_test_mode
+W22_GATE_BENCHES := clock_gates registers_test_mode queue_entries
 
-# Both benches on an RTL folder: $(call w22_gate_benches,RTL_FOLDER,OUT_FOLDER) leaves
-# OUT_FOLDER/BENCH.log of each bench and OUT_FOLDER/summary.txt, and fails unless both pass.
+# The benches on an RTL folder: $(call w22_gate_benches,RTL_FOLDER,OUT_FOLDER) leaves
+# OUT_FOLDER/BENCH.log of each bench and OUT_FOLDER/summary.txt, and fails unless all pass.
 # The register block's list is cut from the chip's, so that both take the same cell models.
 w22_gate_benches = rm -rf $(2) && mkdir -p $(2) && \
 	$(call w21_files,$(1),$(2)/clock_gates.f) && \
 	sed -i '\|/tb/ozona_tb\.sv$$|d' $(2)/clock_gates.f && \
 	grep -E '/ozona_(pkg|clock_gate|registers)\.sv$$|/L_[^/]*\.v$$' $(2)/clock_gates.f > $(2)/registers_test_mode.f && \
+	cp $(2)/clock_gates.f $(2)/queue_entries.f && \
 	for bench in $(W22_GATE_BENCHES); do echo derivative/power/unit/$${bench}_tb.sv >> $(2)/$$bench.f || exit 1; done && \
 	failed=0; \
 	for bench in $(W22_GATE_BENCHES); do \
