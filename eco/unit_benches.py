@@ -85,7 +85,10 @@ def judge(args, bench, expected, log, status, listed):
             return True, f"assertion {assertion} fired"
         return False, f"assertion {assertion} did not fire ({verdicts[-1]})"
 
+    # A listed miss excuses its own check and nothing else, an assertion of the RTL included
     expected_failures = sorted(listed.get(bench, []))
+    if errors:
+        return False, f"{len(failed)} failed checks and {len(errors)} errors: {errors[0][:100]}"
     if sorted(failed) == expected_failures and expected_failures:
         return True, f"{len(failed)} failed checks, all listed"
     new = sorted(set(failed) - set(expected_failures))
