@@ -429,6 +429,37 @@ ran beside the release run's first part and passed in 13.3 minutes, with
 release 2.2's bench, unit and test-mode testbenches, placement and early run
 added.
 
+The release run of release 2.3 is ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of 922aa3b, with the lock folder beside it, started at
+03:48. It builds releases 1.0, 1.2, 2.0, 2.2 and 2.3; the ECO layouts of
+releases 1.1 and 2.1 are no longer part of it. By 05:25 it had rebuilt and
+passed with the release bars release 1.0 (29 checks), the grade (30), the
+derivative (30) and release 2.2 (30), with release 2.2's 44 mutants killed,
+and release 2.3's repair testbenches had passed on its RTL and failed on
+release 2.2's as required. Every final DEF so far equals the one recorded
+above byte for byte:
+
+======================= ================================================================
+Release, run            Final DEF sha256
+======================= ================================================================
+1.0, route-6            6e425999e769b328bc44ed08e779ad50fdd110afcfb9435f9334013fc4d885c0
+1.2, grade-2            34bc8799df27ff1305721355fc3617a45d1b5e9318221280298e6ec2eed69fde
+2.0, w128-2             ae613e234964274e9dc2d95e8db4ca0e5237de0682861204900a5012e575e084
+2.2, w22-4              5f231b516a84b403b291064d93b2b1859e65ace24c422597ec76bfe544fffaae
+======================= ================================================================
+
+An earlier release run of 8e36da8 stopped at release 2.2's mutants: with
+``control_tb``'s divider checks listed as misses on release 2.2's RTL, the
+runner compared only the failed checks of that run and missed the RTL
+assertion by which it had killed ``record_skid_gate_no_reset``. The runner
+now fails a listed run on any assertion error (922aa3b), and ``make
+w22-mutants`` kills all 44 again.
+
+A CI rehearsal of 8e36da8, ``.ci/run`` in a fresh clone with an empty HOME,
+ran beside that release run and passed in 17.1 minutes, with release 2.3's
+repair testbenches, bench, unit and gate testbenches, placement and early run
+added.
+
 Records
 -------
 

@@ -45,7 +45,13 @@ it, and all 46 mutants of `make w23-mutants` are killed. Its layout is release 2
 with an ECO stage of its own (`derivative/repair/eco.tcl`), which repairs
 the slew of the nets that are constant in each mode; the first layout missed
 the slew limit by 5.7 ps on `test_mode`'s tree. `make w23` builds and signs
-it off. The release 2.3 column of the table quotes w23-2.
+it off. The release 2.3 column of the table quotes w23-2. A release run
+of 922aa3b in a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, now
+releases 1.0, 1.2, 2.0, 2.2 and 2.3) had rebuilt and passed releases 1.0 to
+2.2 with the release bars, every final DEF byte for byte as recorded, when
+this README was written; its part for release 2.3 had not finished
+([runs/README.rst](runs/README.rst)). A CI rehearsal of 8e36da8 with an
+empty HOME passed in 17.1 minutes.
 
 **Release 2.2, the power respin of release 2.1: SIGNOFF PASS** (w22-4, the
 layout of 2dcd6ca; see [doc/release-2.2.rst](doc/release-2.2.rst)). The whole
