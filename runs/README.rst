@@ -312,6 +312,17 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 65,316 cells, 66.3%
+
+   * - release-2.3
+     - 922aa3b, clean clone
+     - releases 1.0, 1.2, 2.0, 2.2 and 2.3 rebuilt in one ``make signoff``;
+       whole sign-offs with the release bars: PASS
+     - sign-off +26.2 (release 2.3)
+     - 0
+     - sign-off +4.0 (release 2.3)
+     - as the runs above
+     - 0
+     - as w23-2, 66.3%
 Release runs and CI rehearsals
 ------------------------------
 
@@ -429,15 +440,16 @@ ran beside the release run's first part and passed in 13.3 minutes, with
 release 2.2's bench, unit and test-mode testbenches, placement and early run
 added.
 
-The release run of release 2.3 is ``make signoff SIGNOFF_FLAGS=--release``
-in a fresh clone of 922aa3b, with the lock folder beside it, started at
-03:48. It builds releases 1.0, 1.2, 2.0, 2.2 and 2.3; the ECO layouts of
-releases 1.1 and 2.1 are no longer part of it. By 05:25 it had rebuilt and
-passed with the release bars release 1.0 (29 checks), the grade (30), the
-derivative (30) and release 2.2 (30), with release 2.2's 44 mutants killed,
-and release 2.3's repair testbenches had passed on its RTL and failed on
-release 2.2's as required. Every final DEF so far equals the one recorded
-above byte for byte:
+The release run of release 2.3 was one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of 922aa3b, with the lock folder
+beside it, from 03:48 to 05:49 (120.9 minutes). It builds releases 1.0, 1.2,
+2.0, 2.2 and 2.3; the ECO layouts of releases 1.1 and 2.1 are no longer part
+of it. It ran release 2.2's 44 mutants and release 2.3's 46 (all killed),
+release 2.3's repair testbenches (passing on its RTL, failing on release
+2.2's), both equivalence proofs, and passed all five sign-offs with the
+release bars (``ozona_trg`` 29 checks, the other four 30 each). Every final
+DEF equals the one recorded above or in w23-2 byte for byte, and ``git
+status`` in the clone was clean:
 
 ======================= ================================================================
 Release, run            Final DEF sha256
@@ -446,6 +458,7 @@ Release, run            Final DEF sha256
 1.2, grade-2            34bc8799df27ff1305721355fc3617a45d1b5e9318221280298e6ec2eed69fde
 2.0, w128-2             ae613e234964274e9dc2d95e8db4ca0e5237de0682861204900a5012e575e084
 2.2, w22-4              5f231b516a84b403b291064d93b2b1859e65ace24c422597ec76bfe544fffaae
+2.3, w23-2              0b2bf0409492deee1d62dfc2d99573263b73159fe51bc31e22d5f2444b758fe7
 ======================= ================================================================
 
 An earlier release run of 8e36da8 stopped at release 2.2's mutants: with

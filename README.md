@@ -46,10 +46,10 @@ with an ECO stage of its own (`derivative/repair/eco.tcl`), which repairs
 the slew of the nets that are constant in each mode; the first layout missed
 the slew limit by 5.7 ps on `test_mode`'s tree. `make w23` builds and signs
 it off. The release 2.3 column of the table quotes w23-2. A release run
-of 922aa3b in a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, now
-releases 1.0, 1.2, 2.0, 2.2 and 2.3) had rebuilt and passed releases 1.0 to
-2.2 with the release bars, every final DEF byte for byte as recorded, when
-this README was written; its part for release 2.3 had not finished
+of 922aa3b in a fresh clone, one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` of 120.9 minutes (now releases 1.0, 1.2, 2.0, 2.2
+and 2.3), rebuilt every final DEF byte for byte as recorded (release 2.3's is
+0b2bf040...) and gave SIGNOFF PASS for all five with the release bars
 ([runs/README.rst](runs/README.rst)). A CI rehearsal of 8e36da8 with an
 empty HOME passed in 17.1 minutes.
 
