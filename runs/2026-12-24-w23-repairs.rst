@@ -29,7 +29,7 @@ on release 2.3's. First FAIL line of each on release 2.2's RTL::
 ============================ ================== ==================== =================
 Testbench                    Release 2.2        Release 2.3          Cases
 ============================ ================== ==================== =================
-``deskew_lock_tb``           40 failed checks   pass, seeds 1 to 9   five deskew units
+``deskew_lock_tb``           40 failed checks   pass (note)          five deskew units
 ``merge_sync_only_tb``       686 failed checks  pass                 100 bursts a phase
 ``trigger_restart_tb``       38 failed checks   pass, 161 checks     11 restarts
 ``header_cut_match_tb``      16 failed checks   pass, 56 checks      8 cuts
@@ -37,6 +37,9 @@ Testbench                    Release 2.2        Release 2.3          Cases
 ``control_tb`` (restored)    3 failed checks    pass                 as before
 ``trigger_tb`` (all)         2 failed checks    pass                 as before
 ============================ ================== ==================== =================
+
+Note: ``deskew_lock_tb`` draws its skews and data from a fixed start value
+and reads no seed, so its runs with seeds 1 to 9 were nine runs of one case.
 
 Records of sync-only bursts through the merge and the trigger, one trio:
 

@@ -122,8 +122,9 @@ set_dont_touch $divider_buffer
 set divider_pins [lmap iterm $divider_pins { expr {[$iterm getNet] eq $port_net ? $iterm : [continue]} }]
 lappend divider_pins [[sta::sta_to_db_inst $divider_buffer] findITerm A]
 
-# Leaf buffers of a tree
-proc tree_leaves {root} {
+# Leaf buffers of a tree. With skip_gates a buffer whose only sinks are clock gates is no
+# leaf, because the registers behind those gates are clocked a gate and a net later.
+proc tree_leaves {root {skip_gates 0}} {
     set leaves {}
     set nets [list $root]
     while {[llength $nets]} {
@@ -133,6 +134,7 @@ proc tree_leaves {root} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            if {$skip_gates && [clock_gate $inst]} continue
             if {[$master isBlock] || [$master isSequential]} {
                 set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
                 if {$driver ne ""} {
@@ -170,7 +172,8 @@ foreach entry $sram_pins {
     lassign [pin_centre $iterm] pin_x pin_y
     set best ""
     set best_distance 0
-    foreach leaf [tree_leaves $root] {
+    set skip_gates [expr {$sram_leaf_skips_gates && [[$inst getMaster] isBlock]}]
+    foreach leaf [tree_leaves $root $skip_gates] {
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {

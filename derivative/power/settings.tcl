@@ -10,6 +10,8 @@ set clock_delay_steps 3
 # Clock buffer between an SRAM clock gate and the macro's 25 fF clock pin. BUFx4f gave
 # 63 ps of slew there at SS; this one gives 26 ps and 16 ps less delay.
 set sram_gate_buffer BUFx12f_ASAP7_75t_L
+# Whether an ungated SRAM clock pin's leaf may be a buffer that drives only clock gates
+set sram_leaf_skips_gates 0
 
 # Power recovery behind the repair
 # Share of the paths with setup slack on which repair sizes cells down or moves them to

@@ -32,20 +32,20 @@ w23: w23-signoff
 
 # The unit benches of the repairs: on release 2.3's RTL each passes, and on release 2.2's
 # each fails, with a FAIL line of its own rather than a crash or a time-out.
-W23_REPAIR_SEED := 1
-W23_REPAIR_BENCHES := $(sort $(basename $(notdir $(wildcard derivative/repair/unit/*_tb.sv))))
+REPAIR_SEED := 1
 W23_REPAIR_OUT ?= $(W23_DIR)/repair_benches
 
-# $(call w23_repair_run,RTL_FOLDER,OUT_FOLDER,EXPECTED) with EXPECTED pass or fail
-w23_repair_run = rm -rf $(2) && mkdir -p $(2) && \
-	test -n "$(W23_REPAIR_BENCHES)" && \
+# $(call repair_run,RTL_FOLDER,OUT_FOLDER,EXPECTED,BENCH_FOLDER) with EXPECTED pass or fail
+repair_run = rm -rf $(2) && mkdir -p $(2) && \
+	benches="$(sort $(basename $(notdir $(wildcard $(4)/*_tb.sv))))" && \
+	test -n "$$benches" && \
 	$(call w21_files,$(1),$(2)/design.f) && \
 	sed -i '\|/tb/ozona_tb\.sv$$|d' $(2)/design.f && \
 	wrong=0; \
-	for bench in $(W23_REPAIR_BENCHES); do \
+	for bench in $$benches; do \
 		log=$(2)/$$bench.log; status=0; \
-		{ cat $(2)/design.f; echo derivative/repair/unit/$$bench.sv; } > $(2)/$$bench.f; \
-		timeout $(SIM_TIMEOUT) $(call simulate,$(2)/$$bench.f,$$bench,$(W23_REPAIR_SEED)) > $$log 2>&1 || status=$$?; \
+		{ cat $(2)/design.f; echo $(4)/$$bench.sv; } > $(2)/$$bench.f; \
+		timeout $(SIM_TIMEOUT) $(call simulate,$(2)/$$bench.f,$$bench,$(REPAIR_SEED)) > $$log 2>&1 || status=$$?; \
 		if [ $$status = 0 ] && grep -qx "$$bench PASS" $$log && ! grep -q -E '^FAIL |^$(SIM_ERROR_PREFIX)' $$log; then \
 			result=pass; \
 		elif grep -q '^FAIL ' $$log; then \
@@ -61,10 +61,10 @@ w23_repair_run = rm -rf $(2) && mkdir -p $(2) && \
 
 w23-repair-benches: unit-lists
 	$(MAKE) --no-print-directory $(W23_TREE)/ready
-	$(call w23_repair_run,$(W23_TREE)/rtl,$(W23_REPAIR_OUT)/after,pass)
+	$(call repair_run,$(W23_TREE)/rtl,$(W23_REPAIR_OUT)/after,pass,derivative/repair/unit)
 
 w23-repair-benches-before: $(W22_TREE)/ready unit-lists
-	$(call w23_repair_run,$(W22_TREE)/rtl,$(W23_REPAIR_OUT)/before,fail)
+	$(call repair_run,$(W22_TREE)/rtl,$(W23_REPAIR_OUT)/before,fail,derivative/repair/unit)
 
 $(W23_TREE)/ready: $(W22_TREE)/ready flow_always
 	$(w23_make) $@
