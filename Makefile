@@ -43,12 +43,12 @@ bench-check:
 # grade's bench, the 256x128 derivative's bench and placement, release 2.1's cases, unit
 # benches, failing case and bench, release 2.2's bench, unit benches, test-mode benches,
 # placement and early run, release 2.3's repair benches on its RTL and on release 2.2's,
-# and release 2.4's repair benches on its RTL and on release 2.3's, bench, unit benches,
-# test-mode benches, placement and early run. The grade's placement, early run and
-# equivalence proof, the derivative's early run and equivalence proof, and then release
-# 2.3's bench, unit benches, test-mode benches and early run left CI to keep it near 20
-# minutes; make signoff still runs them.
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w21-cases-check w21-unit-benches w21-failing-case w21-bench w22-bench w22-unit-benches w22-gate-benches w22-early w23-repair-benches w23-repair-benches-before w24-repair-benches w24-repair-benches-before w24-bench w24-unit-benches w24-gate-benches w24-early
+# and release 2.4's repair benches on its RTL and on release 2.3's, its cases, failing case,
+# bench, unit benches, test-mode benches, placement and early run. The grade's placement,
+# early run and equivalence proof, the derivative's early run and equivalence proof, and
+# then release 2.3's bench, unit benches, test-mode benches and early run left CI to keep it
+# near 20 minutes; make signoff still runs them.
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w21-cases-check w21-unit-benches w21-failing-case w21-bench w22-bench w22-unit-benches w22-gate-benches w22-early w23-repair-benches w23-repair-benches-before w24-repair-benches w24-repair-benches-before w24-cases-check w24-failing-case w24-bench w24-unit-benches w24-gate-benches w24-early
 
 # Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
 # the views, the project's own checks on its final design and the sign-off command; then

@@ -78,7 +78,8 @@
     "inc": [],
     "data": [
       "tests/cases/eco",
-      "tests/cases/w21"
+      "tests/cases/w21",
+      "tests/cases/w24"
     ],
     "seconds": 40,
     "plusargs": [
@@ -91,7 +92,7 @@
       "+test=sequence",
       "+test=banks",
       "+test=sync_loss",
-      "+test=skew",
+      "+test=skew +cases=tests/cases/w24",
       "+test=latency",
       "+test=review_cases"
     ],
