@@ -772,22 +772,22 @@ half, so every group below is far above it. The collect fields of the record
 builder (38 flops that load in 93.5% of cycles) would not pay and stay
 ungated.
 
-================================ ===== ===== ========== ==================
-Group                            Gates Flops Load share Enable
-                                             a gate
-================================ ===== ===== ========== ==================
-Event queue entries, clk_half    192   15/19 0.036%     push, not full, at
-                                                        the write pointer
-Lane merge store slots, clk_qtr  24    33    26.5%      a word lands in
-                                                        the slot
-Register block words, clk_qtr    28    8-32  0.03%      write of the word
-Record skid entries              3     130   2.6%       load of the entry
-Header parser copy words         18    16/29 2.3%       arrival of the
-                                                        word
-Record builder groups            3     16-130 2.3%      start, footer,
-                                                        close
-Decode-table SRAM clocks         2     macro 4.4/0.3%   chip enable
-================================ ===== ===== ========== ==================
+================================ ===== ====== ========== ==================
+Group                            Gates Flops  Load share Enable
+                                              a gate
+================================ ===== ====== ========== ==================
+Event queue entries, clk_half    192   15/19  0.036%     push, not full, at
+                                                         the write pointer
+Lane merge store slots, clk_qtr  24    33     26.5%      a word lands in
+                                                         the slot
+Register block words, clk_qtr    28    8-32   0.03%      write of the word
+Record skid entries              3     130    2.6%       load of the entry
+Header parser copy words         18    16/29  2.3%       arrival of the
+                                                         word
+Record builder groups            3     16-130 2.3%       start, footer,
+                                                         close
+Decode-table SRAM clocks         2     macro  4.4/0.3%   chip enable
+================================ ===== ====== ========== ==================
 
 Gates
 ~~~~~
@@ -918,3 +918,78 @@ too. The ECO stage (``derivative/repair/eco.tcl``) lifts the case analysis on th
 two ports of the routed database, repairs slew and capacitance with the
 flow's margins, sets the case analysis back for the timing rounds, and
 routes the changed nets again.
+
+Release 2.4: repairs
+--------------------
+
+Release 2.4 is release 2.3 with four more faults of the RTL repaired, with
+``derivative/repair2/rtl.patch`` on release 2.3's RTL. The register map, the
+ID and release 2.3's clock gates stay, and the record builder's queue adds
+three gates.
+
+Skipped queue entries
+~~~~~~~~~~~~~~~~~~~~~
+
+When the applied delay falls, the rows between the last one read with the
+old delay and the first one read with the new delay are never read, and
+their queue entries used to leave two a cycle ahead of the new rows' own
+entries. Each event queue now drops all of them at once. In the cycle after
+a change of the delays, while ``resync`` blanks the row read with the old
+delay, the row reader asks for a skip to the first row it reads with the new
+delay. Every entry compares its own cycle with that row, and since the
+entries are in row order and span fewer than 128 rows, the stale ones are
+one run from the read pointer. The read pointer moves past the run, so the
+heads of the next cycle show the new row's entries however many the skipped
+rows held. The skip row rests at zero outside those cycles, which keeps the
+192 comparators still. The path from an entry written at the middle clk_half
+edge through the compare, the run's end and the head multiplexer is a
+single-cycle clk_half to clk_qtr path, as the head multiplexer alone was.
+
+Lane merge windows
+~~~~~~~~~~~~~~~~~~
+
+A packet whose last word shares a row with the next burst's sync word can be
+cut only after that word has left the merge, so the burst starts two cycles
+after the row, or three when the packet was cut inside its header. The
+merge kept one closed window waiting, and a sync word of the next row,
+arriving while that window waited, was dropped with its burst. Closed windows
+now wait in a queue of two, in order, and the next packet starts from the
+oldest of them. A packet with words hands over to the next in its cut's cycle
+whenever windows wait. The queue adds 156 flops.
+
+Record queue
+~~~~~~~~~~~~
+
+A record is sent only when no trigger event of its packet waits for release,
+so that bit 120 is final, and the packets that end meanwhile need room. The
+held register became a queue of four records, one clock gate each, whose
+head drives ``record_valid`` and ``record_data``. An event reaches the
+release with a lag of 9 or more by the time its packet's record closes, and
+is released at lag 12, so a record waits at most four cycles after it
+closes, and with one close a cycle four entries are enough. The packet tag
+grew from two to three bits, so the four queued records and the packet being
+collected never share one, and a late trigger marks exactly its own record
+wherever it waits.
+
+Trigger rearm
+~~~~~~~~~~~~~
+
+A trigger with ``rearm`` clear used to set a disarmed flag that only a low
+``enable`` cleared, so a TRIG_CTRL write that won over the register block's
+clear left the release disarmed with ``enable`` set. The release now holds
+events off only in the cycle of the disarm pulse, between the trigger and the
+register block's clear, and from then on follows ``enable``.
+
+Layout
+~~~~~~
+
+Release 2.3's flow builds release 2.4 in its own copy. The synthesized
+netlist grew by about 5,200 cells, most of them the queues' skip logic, and
+the placed utilisation from 66.3% to 70.0% in the frozen die. The clock tree
+stage copies the nearest leaf buffer of its clock for each register file
+clock pin. In the first layout, the leaf nearest to trio 0's read clock drove
+only clock gates, so the copy clocked the register file 97.2 ps ahead of the
+reader's registers, against the 80 ps cap. Release 2.4's settings
+(``derivative/repair2/settings.tcl``) pass over such buffers for an ungated
+register file pin, which put that pin at 392.9 ps at the clock tree stage,
+beside the reader's registers.

@@ -373,6 +373,39 @@ What changes for the top level:
 ``make w23-views`` builds release 2.3's hand-off set into
 ``build/w23/tree/build/views``, with the same views as above.
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with four more faults of its RTL repaired (the
+release note lists them), laid out anew at 1.25 GHz. Its register map and ID
+(0x4F5A0102), die, core, pins, pin shapes, pin order, port budgets and clocks
+are release 2.3's.
+
+What changes for the top level:
+
+- Nothing at the pins or in the register map. Records and triggers follow
+  the specification where release 2.3 did not: the packets after a fall of
+  the applied delays, records of packets that end while an earlier record
+  waits for its trigger, a sync-only burst right behind a packet's last
+  word, and a TRIG_CTRL write that wins over a trigger's clear of
+  ``enable``.
+- The block holds 276 clock gates, three more than release 2.3 for the
+  record queue. The clock insertion delays are release 2.4's own:
+
+.. include:: latency-2.4.inc.rst
+
+- The scan chains are release 2.4's own, with every functional flop and
+  none of the spare flops:
+
+.. include:: scan-2.4.inc.rst
+
+- The block carries release 2.0's spare cell plan, every spare free:
+
+.. include:: spares-2.4.inc.rst
+
+``make w24-views`` builds release 2.4's hand-off set into
+``build/w24/tree/build/views``, with the same views as above.
+
 Power and IR drop
 -----------------
 

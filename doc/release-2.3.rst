@@ -47,8 +47,8 @@ restart are raised or arm the   words were read before it as
 sequencer, and an assertion     stale, drops their matches, and
 fires.                          disarms the sequencer.
 A packet cut inside its header  The header chosen at the cut is    ``header_cut_match_tb``
-words is recorded with its      matched when its trigger can
-header but never matched.       still be raised in time.
+words is recorded with its      matched within the bound that the
+header but never matched.       specification gives.
 A ``div_sync`` in the first     The divider loads directly only    ``divider_reset_tb``,
 clk_samp edges after ``rst_n``  while the clk_qtr domain is in     ``control_tb``
 rises loads the divider while   reset, and the deskew's clear-edge
@@ -66,22 +66,27 @@ earlier with it. The specification gives no record latency.
 Software sees no other difference, and the ID does not tell release 2.3 from
 release 2.2.
 
-What is still open
-------------------
+Known faults
+------------
 
-- In automatic mode, more than four queue entries on a trio in the rows that
-  the lock skips (code errors in the measurement packet, for example) can
-  still cost the packets that start in the first rows after the lock,
-  because the read side takes two entries a cycle. The specification states
-  it.
-- Two sync-only bursts inside one row give one record, since a row carries
-  one sync word per trio.
-- A packet whose trigger is still pending, followed one cycle after its last
-  word by sync-only bursts one row apart, can lose one record (release 2.2
-  lost more).
-- At one record in every clk_qtr cycle, sustained, the second bank fills
-  before the reader has emptied the first, and records beyond it are dropped
-  and counted as overflow, as the specification's full-bank rule says.
+Release 2.4 (:doc:`release-2.4`) repairs four faults of release 2.3:
+
+- When the applied delays fall, more than about four queue entries on a trio
+  in the skipped rows (code errors in the measurement packet, for example)
+  can cost the packets that start in the first rows after the change,
+  because the read side takes two entries a cycle.
+- A packet whose trigger is still pending, followed by sync-only bursts one
+  row apart, loses a record with the ``record_lost`` assertion.
+- A sync-only burst whose sync word shares a row with the previous packet's
+  last word starts late, and the burst after it gives no record.
+- A TRIG_CTRL write that wins over a trigger's clear of ``enable`` leaves
+  the release disarmed while ``enable`` reads 1.
+
+Two sync-only bursts inside one row give one record, since a row carries one
+sync word per trio. At one record in every clk_qtr cycle, sustained, the
+second bank fills before the reader has emptied the first, and records
+beyond it are dropped and counted as overflow, as the specification's
+full-bank rule says.
 
 For the top level
 -----------------

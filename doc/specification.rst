@@ -12,7 +12,8 @@ level ``ozona_trg``. Release 1.2 is the same design as a 1.25 GHz grade,
 and release 2.0 is that grade with each bank of the decode table in one
 memory of 128-bit words instead of two of 64, which nothing at the ports or
 registers shows. Release 2.1 is release 2.0 with a metal-only change that lets
-a write clear the sticky status bits, and with an ID of its own. Every figure
+a write clear the sticky status bits, and with an ID of its own. Releases 2.2
+to 2.4 keep its function, and this page describes release 2.4's. Every figure
 here in clock cycles or samples holds for both grades, and a rate in Gsym/s
 scales with the clock (4.0 Gsym/s at 1.0625 GHz is 4.70 at 1.25 GHz).
 
@@ -258,13 +259,12 @@ that ends cycle ``k + d_t + 6``, when the read side has passed their row.
 Here ``d_t`` is the delay that the read side applies, which is 100 in
 automatic mode until the deskew is locked. The read side takes at most two
 entries at a clk_qtr edge, oldest first. When the delay falls (at lock, for
-example), the entries of the rows that the new delay skips leave two at each
-clk_qtr edge, from the edge at which the new delays apply. Until they have
-left, the rows read with the new delays lose their flags. More than four such
-entries on a trio (code errors in the measurement packet, for example) can
-cost the packets that start in the first rows after the lock. After a ``div_sync``, every entry in the queue leaves at each
-clk_qtr edge that ends one of the first eight clk_qtr cycles of the new time
-base. The shortest packets back to back (a short packet, no fill, one idle
+example), every entry of the rows that the new delays skip leaves at one
+clk_qtr edge, the one that ends the cycle of the row that is left out after
+the change. The rows read with the new delays keep their flags however many
+entries the skipped rows held. After a ``div_sync``, every entry in the queue
+leaves at each clk_qtr edge that ends one of the first eight clk_qtr cycles of
+the new time base. The shortest packets back to back (a short packet, no fill, one idle
 clk_samp cycle between bursts) put two entries in the queue every 3.6 rows, so
 the largest delay of 100 rows holds about 57. Traffic with code errors in most
 clk_half cycles puts close to two entries in the queue every row and fills
@@ -358,9 +358,15 @@ has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
   trio 0 late within a row, trio 1's copy 1 is used, but the choice waits
   for trio 0's copy 2, so the matched word is that copy's H2 on trio 0.
   When the packet is cut before a copy earlier than the one used is complete,
-  the header is chosen at the cut. It is matched only if its trigger can still
-  be raised 13 clk_qtr cycles after the matched word's aligned cycle, and a
-  later cut leaves the packet unmatched, with bit 120 of its record clear.
+  the header is chosen at the cut. Let ``K`` be the matched word's aligned
+  cycle, ``L`` the aligned cycle of the loss event that cuts the packet (its
+  own cycle plus its trio's delay), and ``R`` the latest aligned cycle of a
+  word that the packet delivered before the cut. The header is then matched
+  when ``L <= K + 2`` and ``R <= K + 1``. Otherwise the packet is not
+  matched, and bit 120 of its record is clear. The second bound matters when
+  words of the packet on another trio lie after the loss (a trio late within
+  its row, for example), because the cut waits for them. With one trio a
+  header is never chosen at a cut.
 - Mode 2, payload window: at every payload word ``i >= 3`` of a long packet
   (the footer excluded), the key is ``{P[i], P[i-1], P[i-2], P[i-3]}``, with
   ``P[i-3]`` in bits 15:0. The matched word is ``P[i]``.

@@ -323,6 +323,36 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - as the runs above
      - 0
      - as w23-2, 66.3%
+
+   * - w24-1
+     - release 2.4's RTL (f5a9f61 without its settings)
+     - detailed route, GDS; the flow's clock check failed: clk_qtr spread
+       97.2 ps at trio 0's register file read clock
+     - +12.5 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 61,222 synthesized, 70.1%
+   * - w24-2
+     - w24-1 with release 2.4's settings (f5a9f61)
+     - project checks pass; whole sign-off: mutants failed, 25 of 30 (83.3%)
+     - sign-off +19.6
+     - 0
+     - sign-off +9.9
+     - 0
+     - 0
+     - 71,199 cells, 70.0%
+   * - w24-3
+     - w24-2's layout with release 2.4's skew case (722130b)
+     - whole sign-off with ``--record``: PASS, 29 checks, 46.48 mW at TT
+     - sign-off +19.6
+     - 0
+     - sign-off +9.9
+     - 0
+     - 0
+     - 71,199 cells, 70.0%
+
 Release runs and CI rehearsals
 ------------------------------
 
@@ -529,9 +559,14 @@ Records
 - :doc:`2026-12-24-w23-repairs`: release 2.3's five repairs with their
   testbenches before and after, its two layout runs, the slew of the
   constant nets and the ECO stage that repairs it, and its sign-off.
+- :doc:`2026-12-24-w24-repairs`: release 2.4's four repairs with their
+  testbenches before and after, the bound for a header chosen at a cut, its
+  layout runs, the clock tree's leaf for the register file pins, the skew
+  case that the mutant draw called for, and its sign-off.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2
 (``ozona_trg_w128``), of w21-2 (``ozona_trg_w128_eco``), of w22-4
-(``ozona_trg_w128_lp``) and of w23-2 (``ozona_trg_w128_fix``), each written
+(``ozona_trg_w128_lp``), of w23-2 (``ozona_trg_w128_fix``) and of w24-3
+(``ozona_trg_w128_fix2``), each written
 by its whole sign-off with ``--record``.

@@ -102,6 +102,24 @@ ozona_trg_w128_fix,setup_slack_ns,0.026242
 ozona_trg_w128_fix,synth_cells,56024
 ozona_trg_w128_fix,timed_endpoints,60682
 ozona_trg_w128_fix,wire_length_um,440089
+ozona_trg_w128_fix2,bench_cycles,46649
+ozona_trg_w128_fix2,bench_decoded_gsym_s,4.8864
+ozona_trg_w128_fix2,bench_lost_packets,0
+ozona_trg_w128_fix2,bench_stream_gap_cycles,0
+ozona_trg_w128_fix2,cell_area_um2,10513.4
+ozona_trg_w128_fix2,cell_power_mw,14.1811
+ozona_trg_w128_fix2,core_area_um2,20370
+ozona_trg_w128_fix2,die_area_um2,21629.7
+ozona_trg_w128_fix2,excepted_endpoints,190
+ozona_trg_w128_fix2,exceptions,9
+ozona_trg_w128_fix2,hold_slack_ns,0.009914
+ozona_trg_w128_fix2,max_delays_ns,3.2
+ozona_trg_w128_fix2,period_ns,0.8
+ozona_trg_w128_fix2,power_mw,46.4801
+ozona_trg_w128_fix2,setup_slack_ns,0.019626
+ozona_trg_w128_fix2,synth_cells,61217
+ozona_trg_w128_fix2,timed_endpoints,63508
+ozona_trg_w128_fix2,wire_length_um,482632
 ozona_trg_w128_lp,bench_cycles,46649
 ozona_trg_w128_lp,bench_decoded_gsym_s,4.8864
 ozona_trg_w128_lp,bench_lost_packets,0

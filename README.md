@@ -19,11 +19,40 @@ rewires 40 of release 2.0's spare cells. Release 2.2 is release 2.1's
 function at lower power, with 270 clock gates on the register groups that
 seldom load and on the two decode-table SRAMs, laid out anew in the same die
 and pins. Release 2.3 is release 2.2 with five faults of its RTL repaired,
-laid out anew in the same die and pins.
+and release 2.4 is release 2.3 with four more, each laid out anew in the same
+die and pins.
 
-![Layout of release 2.3: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the 273 clock gates ringed in red](doc/layout-2.3.png)
+![Layout of release 2.4: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the 276 clock gates ringed in red](doc/layout-2.4.png)
 
 ## Status
+
+**Release 2.4, the repairs of release 2.3: SIGNOFF PASS** (w24-3, the layout
+of f5a9f61 with the bench of 722130b; see
+[doc/release-2.4.rst](doc/release-2.4.rst)). The whole sign-off of
+`signoff/ozona_trg_w128_fix2.toml` with `--record` gave SIGNOFF PASS in func
+and shift at clk_samp 800 ps, 29 checks passed, with antenna, rebuilt,
+levels, faults and record not applicable
+([runs/2026-12-24-w24-repairs.rst](runs/2026-12-24-w24-repairs.rst)). Power
+on the workload at TT is 46.48 mW against the goal of 48.0 mW. Its RTL is
+release 2.3's with `derivative/repair2/rtl.patch`, which repairs four rules
+of the specification that release 2.3 broke: the packets after a fall of the
+applied delays when the skipped rows hold many queue entries, the records of
+packets that end while an earlier record waits for its trigger, a sync-only
+burst whose sync word shares a row with the previous packet's last word, and
+a TRIG_CTRL write that wins over a trigger's clear of `enable`. Each repair
+has a unit testbench in `derivative/repair2/unit` that fails on release 2.3's
+RTL and passes on release 2.4's (`make w24-repair-benches-before`, `make
+w24-repair-benches`), and release 2.4's skew run of the top-level testbench
+(`tests/cases/w24`, written by `derivative/repair2/cases.py`) adds twelve
+automatic locks over queued code errors, which release 2.3's RTL fails (`make
+w24-failing-case`). Release 2.1's unit testbenches, release 2.2's gate
+testbenches and release 2.3's repair testbenches pass on it, and all 46
+mutants of `make w24-mutants` are killed. Its layout is release 2.3's flow,
+with one setting of its own for the register files' clock pins
+(`derivative/repair2/settings.tcl`). `make w24` builds and signs it off.
+The release 2.4 column of the table quotes w24-3. Release 2.2's and 2.3's
+layouts were rebuilt after the shared clock-tree stage changed, and their
+final DEFs are byte for byte as recorded.
 
 **Release 2.3, the repairs of release 2.2: SIGNOFF PASS** (w23-2, the layout
 of 5f2aaf9; see [doc/release-2.3.rst](doc/release-2.3.rst)). The whole
@@ -233,29 +262,50 @@ Open, and not covered by the sign-off:
   divided clocks' and the shift mode's are in the latency table of the views
   and the integration notes.
 
+Open for release 2.4, the repairs:
+
+- Two sync-only bursts inside one clk_qtr row give one record, since a row
+  carries one sync word per trio. At one record in every clk_qtr cycle,
+  sustained, the second bank fills before the first is drained and records
+  are dropped and counted as overflow, as the full-bank rule says.
+- The cell count grew to 61,217 synthesized, 22% above the estimate of
+  50,000, most of it the event queues' skip logic (192 comparators), and
+  the final utilisation to 70.0% in the frozen die.
+- clk_samp's insertion delay is 348.3 ps at SS, 1.7 ps under its cap; setup
+  at SS has 19.6 ps (at the sample bus), hold at FF 9.9 ps.
+- The sign-off's mutant draw is 86.7% / 80% (limits 85 / 70). Its survivors:
+  a record skid data bit stuck at 1 on its hold path, a sync flag of the row
+  reader inverted behind a passed queue entry (by reasoning, the skip leaves
+  no way to reach it), the divider's direct load stuck at 0, and a time base
+  reset constant, with four in the control draw. The first new-logic survivor of
+  the draw, the queue window mask when the pointers have wrapped, is caught
+  by release 2.4's skew case.
+- The lane merge's window queue holds two windows. That depth rests on
+  reasoning from the cut timing; an assertion (`window_queue_room`) fires if
+  a window would be left out, and no testbench has fired it.
+- The record builder's path that marks a record on its way out, and the
+  reload of a full queue in the cycle it sends, are reached by no testbench
+  (a mutant of each passes every one); by the pipeline's timing neither can
+  be needed at a depth of four.
+- The ID does not tell release 2.4 from releases 2.1 to 2.3.
+- DRC of release 2.4: only the whole run's draw of 48 windows; no further
+  seeds were run.
+- Power and IR drop are estimates, as for release 2.2.
+
 Open for release 2.3, the repairs:
 
-- In automatic mode, more than four event queue entries on a trio in the
-  rows that the lock skips (code errors in the measurement packet, for
-  example) can still cost the packets that start in the first rows after the
-  lock, since the read side takes two entries a cycle. The specification
-  states it.
-- Two sync-only bursts inside one clk_qtr row give one record, since a row
-  carries one sync word per trio. A packet whose trigger is still pending,
-  followed one cycle after its last word by sync-only bursts one row apart,
-  can lose one record. At one record in every clk_qtr cycle, sustained, the
-  second bank fills before the first is drained and records are dropped and
-  counted as overflow, as the full-bank rule says.
-- A header chosen at a cut too late for its trigger at K + 13 is recorded
-  but not matched; the specification states it.
+- Release 2.4 repairs four faults of release 2.3 (its release note lists
+  them): more than about four queue entries in the rows that a falling delay
+  skips cost the next packets; a record is dropped when sync-only bursts
+  follow a packet whose trigger is pending; a sync-only burst right behind a
+  packet's last word can lose the burst after it; and a TRIG_CTRL write that
+  wins over a trigger's clear of `enable` leaves the release disarmed.
+- Two sync-only bursts inside one clk_qtr row give one record, and sustained
+  one-record-per-cycle traffic overflows at the bank handover, as in release
+  2.4.
 - The clear-edge assertion of the event queues rests until `rst_samp` falls,
   since a `div_sync` during reset leaves the half-slot pipeline on the old
   phase for up to three clk_half cycles. No clear can reach a queue then.
-- By reasoning, from the document review: once a trigger with `rearm` clear
-  has cleared `enable`, a TRIG_CTRL write that sets `enable` in the same
-  cycle wins over the clear, but the release's disarmed state then stays
-  set, so no trigger is raised until `enable` is written 0 and 1 again. Not
-  simulated, and not repaired.
 - The ID does not tell release 2.3 from release 2.2.
 - Setup at SS has 26.2 ps (at `div_sync`) and hold at FF 4.0 ps (shift
   mode, at `scan_en`).
@@ -381,38 +431,38 @@ Open for release 1.2, the grade:
 
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Release 2.2 (w22-4, 2dcd6ca) | Release 2.3 (w23-2, 5f2aaf9) | Source |
-|---|---|---|---|---|---|---|---|---|---|
-| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | +50.3 ps / +4.38 ns | +26.2 ps / +4.21 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | +5.0 ps / +8.1 ps | +7.0 ps / +4.0 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | 341.7 ps | 341.3 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | 349.0 / 392.7 ps, the latter at bank 0's clock pin behind its gate; flops behind gates at most 346.4 / 376.9 ps | 363.0 / 407.1 ps, the latter at trio 2's register file read clock; bank 0 397.0 ps behind its gate | as above |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | 67.6 ps | 55.5 ps | as above |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | 9 pairs timed, no exception, no multicycle; the gated registers' paths are single-cycle paths as before | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | 32.3 ps | 32.0 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | 1.01% | 0.68% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | whole sign-off goals and frozen |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | 56.7% / 66.3% | 56.8% / 66.3% | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | as limited | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | 1.97% (13.8 mV), estimate | 1.93% (13.5 mV), estimate | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 46.4 mW at 800 ps (goal <= 48.0), 32.3 mW of it in the SRAMs, 14.1 mW in the cells, estimate | 46.0 mW at 800 ps (goal <= 48.0), 13.8 mW in the cells, estimate | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
-| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | as release 2.1 | as release 2.1 | testbench queue_overflow, skew, review_cases |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | 55,733 synthesized, 65,733 placed with 1,276 spare cells and 273 clock gates | 56,024 synthesized, 65,316 placed with 1,276 spare cells and 273 clock gates | whole sign-off size, frozen |
-| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized |  | ECO stage of the layout: 2 cells resized | whole sign-off goals |
-| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | 0, 0 | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (208 of 238 windows), pass | pass (48 windows of the whole run), pass | whole sign-off and `--seed` draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | 97.7% / 95.3% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | 90% / 80%; release 2.2's 44 and the draw's two survivors by `make w23-mutants` | whole sign-off |
-| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | five, as release 2.2 | design |
-| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free, every cell within 25.0 um of a group | 1,276 in 44 groups, all free | `make spare-check` |
-| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | pass, on release 2.2's RTL | pass, on release 2.3's RTL | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps but on the record outputs' hold at FF (6.6 ps, pessimistic; pending) | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Release 2.2 (w22-4, 2dcd6ca) | Release 2.3 (w23-2, 5f2aaf9) | Release 2.4 (w24-3, 722130b) | Source |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | +50.3 ps / +4.38 ns | +26.2 ps / +4.21 ns | +19.6 ps / +4.36 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | +5.0 ps / +8.1 ps | +7.0 ps / +4.0 ps | +9.9 ps / +9.9 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | 341.7 ps | 341.3 ps | 348.3 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | 349.0 / 392.7 ps, the latter at bank 0's clock pin behind its gate; flops behind gates at most 346.4 / 376.9 ps | 363.0 / 407.1 ps, the latter at trio 2's register file read clock; bank 0 397.0 ps behind its gate | 380.2 / 400.7 ps, the former at trio 0's register file write clock, the latter at bank 0's clock pin behind its gate | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | 67.6 ps | 55.5 ps | 49.8 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | 9 pairs timed, no exception, no multicycle; the gated registers' paths are single-cycle paths as before | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | 32.3 ps | 32.0 ps | 33.5 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | 1.01% | 0.68% | 2.87% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | 56.7% / 66.3% | 56.8% / 66.3% | 60.1% / 70.0% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | as limited | as limited | as limited | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | 1.97% (13.8 mV), estimate | 1.93% (13.5 mV), estimate | 1.99% (13.9 mV), estimate | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 46.4 mW at 800 ps (goal <= 48.0), 32.3 mW of it in the SRAMs, 14.1 mW in the cells, estimate | 46.0 mW at 800 ps (goal <= 48.0), 13.8 mW in the cells, estimate | 46.5 mW at 800 ps (goal <= 48.0), 14.2 mW in the cells, estimate | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | as release 2.1 | as release 2.1 | as release 2.1 | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | 55,733 synthesized, 65,733 placed with 1,276 spare cells and 273 clock gates | 56,024 synthesized, 65,316 placed with 1,276 spare cells and 273 clock gates | 61,217 synthesized, 71,199 placed with 1,276 spare cells and 276 clock gates | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized |  | ECO stage of the layout: 2 cells resized | ECO stage of the layout: nothing to repair | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | 0, 0 | 0, 0 | 0, 0 | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (208 of 238 windows), pass | pass (48 windows of the whole run), pass | pass (48 windows of the whole run), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | 97.7% / 95.3% | 97.5% / 94.7% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | 90% / 80%; release 2.2's 44 and the draw's two survivors by `make w23-mutants` | 86.7% / 80%; release 2.3's 46 by `make w24-mutants` | whole sign-off |
+| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | five, as release 2.2 | five, as release 2.2 | design |
+| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free, every cell within 25.0 um of a group | 1,276 in 44 groups, all free | 1,276 in 44 groups, all free | `make spare-check` |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | pass, on release 2.2's RTL | pass, on release 2.3's RTL | pass, on release 2.4's RTL | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps but on the record outputs' hold at FF (6.6 ps, pessimistic; pending) | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -425,13 +475,14 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/`, the derivative's SDC by mode in `w128/` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
 | `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset, spare cells |
-| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0), of its metal-only change (release 2.1), of its power respin (release 2.2) and of its repairs (release 2.3), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0), of its metal-only change (release 2.1), of its power respin (release 2.2) and of its repairs (releases 2.3 and 2.4), the locked limits and the pending list |
 | `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
 | `grade/`, `designs/` | release 1.2: the grade's make rules and settings, and its design description |
 | `derivative/`, `designs/` | release 2.0: the memory patch, the derivative's make rules and settings, and its design description; `macros/` holds the 256x128's model |
 | `derivative/eco/`, `designs/` | release 2.1: the RTL and bench patches, the metal-only change's scripts (spare gate list, rewiring, routing beside held nets, splice) and make rules, and its design description; its cases are in `tests/cases/w21` and its mutants in `tests/cases/mutants_w21` |
 | `derivative/power/`, `designs/` | release 2.2: the clock gate patch, its clock-tree and repair stages, the flow's power estimate, the power breakdown, load share and break-even targets, its test-mode testbenches (`unit/`) and make rules, and its design description; its mutants are in `tests/cases/mutants_w22` and the breakdown's bad cases in `tests/cases/power_bad` |
 | `derivative/repair/`, `designs/` | release 2.3: the RTL patch of the repairs, their unit testbenches (`unit/`) and listed unit misses, its ECO stage, its make rules (release 2.2's rules on its own copy), and its design description; its mutants are in `tests/cases/mutants_w23` |
+| `derivative/repair2/`, `designs/` | release 2.4: the RTL patch of the repairs, their unit testbenches (`unit/`), its settings, the generator of its skew case (`cases.py`), its make rules, and its design description; its case is in `tests/cases/w24` and its mutants in `tests/cases/mutants_w24` |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -470,10 +521,13 @@ its copy, release 2.1's unit testbenches and its own test-mode testbenches
 on that copy, and its flow through global placement with the floorplan check
 and the early sign-off run. For release 2.3 it runs the repairs' unit
 testbenches on release 2.3's RTL, where each must pass, and on release 2.2's,
-where each must fail, and the same runs as for release 2.2 on release 2.3's
-copy. The grade's placement, early run and equivalence proof, and later
-the derivative's early run and equivalence proof, left CI to keep it near 20
-minutes; `make signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
+where each must fail. For release 2.4 it runs its repairs' unit testbenches
+in the same way against release 2.3's RTL, checks its generated skew case,
+shows release 2.3's RTL failing that case, and does the same runs as for
+release 2.2 on release 2.4's copy. The grade's placement, early run and
+equivalence proof, the derivative's early run and equivalence proof, and
+release 2.3's bench, unit, test-mode and early runs left CI to keep it near
+20 minutes; `make signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
@@ -484,10 +538,11 @@ the final netlist, the four-state reset), writes the layout picture and the
 generated tables of the integration notes, runs the whole sign-off, and
 reports the worst paths; then it does the same for the 1.25 GHz grade, for
 the 256x128 derivative, whose checks include the spare cells, for release
-2.2's clock gates, with its mutants and equivalence proof, and for release
-2.3's repairs, with their testbenches on both RTLs, its mutants and
-equivalence proof. `SIGNOFF_FLAGS=--record` or `--release` is passed to all
-five sign-off runs (`W22_SIGNOFF_FLAGS` can set releases 2.2 and 2.3 apart).
+2.2's clock gates, with its mutants and equivalence proof, and for the
+repairs of releases 2.3 and 2.4, with their testbenches on both RTLs, their
+mutants and equivalence proofs. `SIGNOFF_FLAGS=--record` or `--release` is
+passed to all six sign-off runs (`W22_SIGNOFF_FLAGS` can set releases 2.2 to
+2.4 apart).
 The ECO layouts of releases 1.1 and 2.1 are no longer built by `make
 signoff`, since no later layout starts from them; their scripts stay in
 `eco/` and `derivative/eco/`, their RTL and bench patches still feed the
@@ -548,6 +603,16 @@ configuration, mutants and ECO stage, so its targets are those of release
 `w23-final`, `w23-signoff` and the rest), and `make w23` runs them all. `make
 w23-repair-benches` and `w23-repair-benches-before` run the repairs'
 testbenches on release 2.3's and release 2.2's RTL.
+
+Release 2.4 is built in `build/w24/tree`, whose RTL is release 2.3's with
+`derivative/repair2/rtl.patch`, in the same way: each `make w24-NAME` runs
+`w22-NAME` on that copy with release 2.4's configuration, settings and
+mutants, and `make w24` runs them all. `make w24-repair-benches` and
+`w24-repair-benches-before` run its repairs' testbenches on release 2.4's
+and release 2.3's RTL, `make w24-cases` and `w24-cases-check` write and check
+its skew case (`derivative/repair2/cases.py`, with release 2.1's generator and
+model), and `make w24-failing-case` runs that case on release 2.3's RTL,
+where it must fail, and on release 2.4's, where it must pass.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
