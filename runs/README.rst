@@ -498,6 +498,34 @@ assertion by which it had killed ``record_skid_gate_no_reset``. The runner
 now fails a listed run on any assertion error (922aa3b), and ``make
 w22-mutants`` kills all 44 again.
 
+The release run of release 2.4 was one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of f0a027b, with the lock folder
+beside it, from 08:23:54 to 10:47:27 (143.6 minutes). It builds releases
+1.0, 1.2, 2.0, 2.2, 2.3 and 2.4. It ran the mutants of releases 2.2, 2.3 and
+2.4 (44, 46 and 46, all killed), the repair testbenches of releases 2.3 and
+2.4 (passing on their own RTL, failing on the release before), the
+equivalence proofs, and passed all six sign-offs with the release bars
+(``ozona_trg`` 29 checks, the other five 30 each), ``lock`` in each. Every
+final DEF equals the one recorded above, in w23-2 or in w24-3 byte for byte,
+and ``git status`` in the clone was clean:
+
+======================= ================================================================
+Release, run            Final DEF sha256
+======================= ================================================================
+1.0, route-6            6e425999e769b328bc44ed08e779ad50fdd110afcfb9435f9334013fc4d885c0
+1.2, grade-2            34bc8799df27ff1305721355fc3617a45d1b5e9318221280298e6ec2eed69fde
+2.0, w128-2             ae613e234964274e9dc2d95e8db4ca0e5237de0682861204900a5012e575e084
+2.2, w22-4              5f231b516a84b403b291064d93b2b1859e65ace24c422597ec76bfe544fffaae
+2.3, w23-2              0b2bf0409492deee1d62dfc2d99573263b73159fe51bc31e22d5f2444b758fe7
+2.4, w24-3              25a8e80d8ab9d8754dcc16d882405d519925cb1239d162bf00cfaec1551a1232
+======================= ================================================================
+
+A CI rehearsal of f0a027b, ``.ci/run`` in a fresh clone with an empty HOME,
+ran beside the release run's first part and passed in 17.3 minutes, with
+release 2.4's repair testbenches, cases check, failing case, bench, unit and
+test-mode testbenches, placement and early run, and without release 2.3's
+bench, unit, test-mode and early runs.
+
 A CI rehearsal of 8e36da8, ``.ci/run`` in a fresh clone with an empty HOME,
 ran beside that release run and passed in 17.1 minutes, with release 2.3's
 repair testbenches, bench, unit and gate testbenches, placement and early run

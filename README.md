@@ -50,9 +50,14 @@ testbenches and release 2.3's repair testbenches pass on it, and all 46
 mutants of `make w24-mutants` are killed. Its layout is release 2.3's flow,
 with one setting of its own for the register files' clock pins
 (`derivative/repair2/settings.tcl`). `make w24` builds and signs it off.
-The release 2.4 column of the table quotes w24-3. Release 2.2's and 2.3's
-layouts were rebuilt after the shared clock-tree stage changed, and their
-final DEFs are byte for byte as recorded.
+The release 2.4 column of the table quotes w24-3. A release run of f0a027b
+in a fresh clone, one uninterrupted `make signoff SIGNOFF_FLAGS=--release` of
+143.6 minutes (releases 1.0, 1.2, 2.0, 2.2, 2.3 and 2.4), rebuilt every final
+DEF byte for byte as recorded (release 2.4's is 25a8e80d...), killed all 136
+mutants of releases 2.2 to 2.4, and gave SIGNOFF PASS for all six with the
+release bars ([runs/README.rst](runs/README.rst)); releases 2.2 and 2.3 are
+unchanged by the clock-tree stage's new setting. A CI rehearsal of f0a027b
+with an empty HOME passed in 17.3 minutes.
 
 **Release 2.3, the repairs of release 2.2: SIGNOFF PASS** (w23-2, the layout
 of 5f2aaf9; see [doc/release-2.3.rst](doc/release-2.3.rst)). The whole
