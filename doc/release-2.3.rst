@@ -82,11 +82,11 @@ Release 2.4 (:doc:`release-2.4`) repairs four faults of release 2.3:
 - A TRIG_CTRL write that wins over a trigger's clear of ``enable`` leaves
   the release disarmed while ``enable`` reads 1.
 
-Two sync-only bursts inside one row give one record, since a row carries one
-sync word per trio. At one record in every clk_qtr cycle, sustained, the
-second bank fills before the reader has emptied the first, and records
-beyond it are dropped and counted as overflow, as the specification's
-full-bank rule says.
+Of two sync-only bursts whose sync words end in one clk_qtr cycle of a trio,
+only the second starts a packet, as the specification's lane merge section
+states. At one record in every clk_qtr cycle, sustained, the second bank
+fills before the reader has emptied the first, and records beyond it are
+dropped and counted as overflow, as the specification's full-bank rule says.
 
 For the top level
 -----------------

@@ -63,8 +63,6 @@ releases 2.1 to 2.3.
 What is still open
 ------------------
 
-- Two sync-only bursts inside one row give one record, since a row carries
-  one sync word per trio.
 - At one record in every clk_qtr cycle, sustained, the second bank fills
   before the reader has emptied the first, and records beyond it are dropped
   and counted as overflow, as the specification's full-bank rule says.

@@ -320,6 +320,11 @@ its payload words in the order ``i`` above. The merge may hold a word until the
 words before it in packet order have arrived, because a trio whose sync word
 ended late in a row gives its words one row later.
 
+A row carries one sync word per trio, the last in its clk_qtr cycle. Of two
+sync-only bursts whose sync words end in one clk_qtr cycle of a trio, only the
+second starts a packet and gives a record. Packets may otherwise start as close
+together as their bursts allow, one in every clk_qtr cycle.
+
 A packet ends after its footer (long packet), after the header words (short
 packet), or when a trio's loss event comes first (truncated). A trio's loss
 cuts the packet only while the packet still needs a word from that trio, so a

@@ -269,10 +269,11 @@ Open, and not covered by the sign-off:
 
 Open for release 2.4, the repairs:
 
-- Two sync-only bursts inside one clk_qtr row give one record, since a row
-  carries one sync word per trio. At one record in every clk_qtr cycle,
-  sustained, the second bank fills before the first is drained and records
-  are dropped and counted as overflow, as the full-bank rule says.
+- At one record in every clk_qtr cycle, sustained, the second bank fills
+  before the first is drained and records are dropped and counted as
+  overflow, as the full-bank rule says. Of two sync-only bursts whose sync
+  words end in one clk_qtr cycle of a trio, only the second starts a packet,
+  as the specification states.
 - The cell count grew to 61,217 synthesized, 22% above the estimate of
   50,000, most of it the event queues' skip logic (192 comparators), and
   the final utilisation to 70.0% in the frozen die.
@@ -305,9 +306,8 @@ Open for release 2.3, the repairs:
   follow a packet whose trigger is pending; a sync-only burst right behind a
   packet's last word can lose the burst after it; and a TRIG_CTRL write that
   wins over a trigger's clear of `enable` leaves the release disarmed.
-- Two sync-only bursts inside one clk_qtr row give one record, and sustained
-  one-record-per-cycle traffic overflows at the bank handover, as in release
-  2.4.
+- Sustained one-record-per-cycle traffic overflows at the bank handover, as
+  in release 2.4.
 - The clear-edge assertion of the event queues rests until `rst_samp` falls,
   since a `div_sync` during reset leaves the half-slot pipeline on the old
   phase for up to three clk_half cycles. No clear can reach a queue then.
