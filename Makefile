@@ -22,6 +22,7 @@ include derivative/eco/eco.mk
 include derivative/power/power.mk
 include derivative/repair/repair.mk
 include derivative/repair2/repair2.mk
+include derivative/repair3/repair3.mk
 
 .PHONY: test model-test cases cases-check bench-check signoff
 
@@ -43,19 +44,23 @@ bench-check:
 # grade's bench, the 256x128 derivative's bench and placement, release 2.1's cases, unit
 # benches, failing case and bench, release 2.2's bench, unit benches, test-mode benches,
 # placement and early run, release 2.3's repair benches on its RTL and on release 2.2's,
-# and release 2.4's repair benches on its RTL and on release 2.3's, its cases, failing case,
-# bench, unit benches, test-mode benches, placement and early run. The grade's placement,
-# early run and equivalence proof, the derivative's early run and equivalence proof, and
-# then release 2.3's bench, unit benches, test-mode benches and early run left CI to keep it
-# near 20 minutes; make signoff still runs them.
-test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w21-cases-check w21-unit-benches w21-failing-case w21-bench w22-bench w22-unit-benches w22-gate-benches w22-early w23-repair-benches w23-repair-benches-before w24-repair-benches w24-repair-benches-before w24-cases-check w24-failing-case w24-bench w24-unit-benches w24-gate-benches w24-early
+# release 2.4's repair benches on its RTL and on release 2.3's, its cases and failing case,
+# and release 2.5's repair benches on its RTL and on release 2.4's, the earlier releases'
+# repair benches on its RTL, its cases, failing case, bench, unit benches, test-mode
+# benches, placement and early run. The grade's placement, early run and equivalence proof,
+# the derivative's early run and equivalence proof, and then the bench, unit benches,
+# test-mode benches and early runs of releases 2.3 and 2.4 left CI to keep it near 20
+# minutes. make signoff runs all of them but those two early runs, which the whole sign-off
+# of the same layouts covers.
+test: model-test cases-check bench-check bench-unit-mutants four-state four-state-bad checks-test clock-tree-bad ci-place floorplan-check-bad crossings-bad early equiv eco-cases-check eco-bench eco-unit-benches eco-unit-benches-release eco-unit-benches-bad eco-failing-case grade-bench spare-check-bad spare-check-patch-bad w128-bench w128-ci-place w21-cases-check w21-unit-benches w21-failing-case w21-bench w22-bench w22-unit-benches w22-gate-benches w22-early w23-repair-benches w23-repair-benches-before w24-repair-benches w24-repair-benches-before w24-cases-check w24-failing-case w25-repair-benches w25-repair-benches-before w25-earlier-repair-benches w25-cases-check w25-failing-case w25-bench w25-unit-benches w25-gate-benches w25-early
 
 # Full sign-off from a clean checkout: release 1.0 through every layout stage to GDS and
 # the views, the project's own checks on its final design and the sign-off command; then
 # the 1.25 GHz grade of release 1.2, laid out anew, with its own checks, views and
 # sign-off; then the 256x128 derivative of release 2.0 in the same way; then release 2.2's
 # clock gates, laid out anew, with its mutants, equivalence proof, checks, views and
-# sign-off; then the repairs of releases 2.3 and 2.4 in the same way. The ECO layouts of
+# sign-off; then the repairs of releases 2.3, 2.4 and 2.5 in the same way, with the unit
+# and test-mode benches that CI no longer runs. The ECO layouts of
 # releases 1.1 and 2.1 (eco/ and derivative/eco/) are no longer built here, and their RTL
 # and bench patches still feed the later releases.
 signoff: final gds views latency-table abstract-check abstract-check-bad picture pin-table crossings clock-tree clock-tree-cap-bad
@@ -67,8 +72,11 @@ signoff: final gds views latency-table abstract-check abstract-check-bad picture
 	$(MAKE) grade-early grade-equiv grade-signoff
 	$(MAKE) w128-early w128-equiv w128-signoff
 	$(MAKE) w22-mutants w22-equiv w22-signoff
-	$(MAKE) w23-repair-benches w23-repair-benches-before w23-mutants w23-equiv w23-signoff
-	$(MAKE) w24-repair-benches w24-repair-benches-before w24-mutants w24-equiv w24-signoff
+	$(MAKE) w23-repair-benches w23-repair-benches-before w23-unit-benches w23-gate-benches
+	$(MAKE) w23-mutants w23-equiv w23-signoff
+	$(MAKE) w24-repair-benches w24-repair-benches-before w24-unit-benches w24-gate-benches
+	$(MAKE) w24-mutants w24-equiv w24-signoff
+	$(MAKE) w25-repair-benches w25-repair-benches-before w25-earlier-repair-benches w25-mutants w25-equiv w25-signoff
 
 # Scan shift and four-state reset simulations
 SCAN_DIR := build/scan

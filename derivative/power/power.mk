@@ -19,6 +19,10 @@ W22_RELEASE := 2.2
 W22_ROW := w22
 # Unit testbench checks that must fail on this copy's RTL
 W22_UNIT_MISSES := eco/unit_misses.txt
+# Plusargs of every unit testbench run on this copy, and further unit testbench folders that the
+# mutants must not all pass
+W22_UNIT_PLUSARGS :=
+W22_MUTANT_BENCHES :=
 W22_SETTINGS := $(W128_SETTINGS) derivative/power/settings.tcl
 # Stages of the copy's own, each in place of the release flow's stage of the same name
 W22_STAGES := derivative/power/cts.tcl derivative/power/repair.tcl
@@ -69,7 +73,7 @@ W22_UNIT_TREE ?= $(W22_TREE)
 W22_UNIT_DIR ?= $(W22_DIR)/unit
 w22-unit-benches: $(W22_TREE)/ready unit-lists
 	rm -rf $(W22_UNIT_DIR)
-	$(call eco_unit_run,$(W22_UNIT_TREE),$(W22_UNIT_MISSES),$(W22_UNIT_DIR)) --also $(W21_UNIT_RUNS)
+	$(call eco_unit_run,$(W22_UNIT_TREE),$(W22_UNIT_MISSES),$(W22_UNIT_DIR),$(W22_UNIT_PLUSARGS)) --also $(W21_UNIT_RUNS)
 
 # One run of the top testbench on an RTL folder, with the cell and memory models:
 # make w22-sim W22_SIM_RTL=FOLDER W22_SIM_TEST=NAME W22_SIM_OUT=FOLDER [W22_SIM_EXTRA=FILES]
@@ -161,9 +165,9 @@ W22_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 w22: w22-signoff
 
 # Mutants of the gating: each patch of tests/cases/mutants_w22 goes on a copy of the copy's
-# RTL. The top testbench's runs, with the gates' assertions, the unit benches and the two
-# test-mode benches must not all pass on it. The test-mode benches catch the mutants that
-# differ only while the gates are held open.
+# RTL. The top testbench's runs, with the gates' assertions, the unit benches, the two
+# test-mode benches and the benches of W22_MUTANT_BENCHES must not all pass on it. The
+# test-mode benches catch the mutants that differ only while the gates are held open.
 W22_MUTANTS := $(sort $(wildcard tests/cases/mutants_w22/*.patch))
 W22_MUTANT_DIR := $(W22_DIR)/mutants
 W22_MUTANT_TESTS := workload review_cases banks div_sync latency match_header match_window queue_overflow \
@@ -190,7 +194,7 @@ w22-mutants: $(W22_TREE)/ready unit-lists
 			if [ -n "$$found" ]; then caught="$$test: $$found"; break; fi; \
 		done; \
 		if [ -z "$$caught" ]; then \
-			$(call eco_unit_run,$$folder/tree,$(W22_UNIT_MISSES),$$folder/unit) --also $(W21_UNIT_RUNS) \
+			$(call eco_unit_run,$$folder/tree,$(W22_UNIT_MISSES),$$folder/unit,$(W22_UNIT_PLUSARGS)) --also $(W21_UNIT_RUNS) \
 				> $$folder/unit.txt 2>&1 || true; \
 			grep -q ' unit runs as expected$$' $$folder/unit.txt || grep -q '^FAIL ' $$folder/unit.txt \
 				|| { echo "NO RESULT $$name"; tail -5 $$folder/unit.txt; exit 1; }; \
@@ -202,6 +206,14 @@ w22-mutants: $(W22_TREE)/ready unit-lists
 				echo "NO RESULT $$name"; cat $$folder/gates/summary.txt 2>/dev/null; exit 1; \
 			fi; \
 			caught=$$(grep -m1 ' FAIL: ' $$folder/gates/summary.txt || true); \
+		fi; \
+		if [ -z "$$caught" ] && [ -n "$(W22_MUTANT_BENCHES)" ]; then \
+			( $(call repair_run,$$folder/tree/rtl,$$folder/benches,pass,$(W22_MUTANT_BENCHES),$(W22_UNIT_PLUSARGS)) ) \
+				> /dev/null 2>&1 || true; \
+			if [ ! -s $$folder/benches/summary.txt ] || grep -q ' no result ' $$folder/benches/summary.txt; then \
+				echo "NO RESULT $$name"; cat $$folder/benches/summary.txt 2>/dev/null; exit 1; \
+			fi; \
+			caught=$$(grep -m1 ' fail ' $$folder/benches/summary.txt || true); \
 		fi; \
 		if [ -n "$$caught" ]; then \
 			echo "KILLED $$name: $$(echo "$$caught" | head -1 | cut -c1-160)"; \

@@ -23,19 +23,9 @@ w23_make = $(MAKE) --no-print-directory W22_DIR=$(W23_DIR) W22_PATCH="$(W23_PATC
 	W22_RELEASE=2.3 W22_ROW=w23 W22_UNIT_MISSES=derivative/repair/unit_misses.txt W22_MUTANTS="$(W23_MUTANTS)" \
 	W22_STAGES="$(W23_STAGES)"
 
-# The make of release 2.3's copy reads this file too, and takes none of its rules.
-ifneq ($(W22_DIR),$(W23_DIR))
-
-.PHONY: w23 w23-repair-benches w23-repair-benches-before
-
-w23: w23-signoff
-
-# The unit benches of the repairs: on release 2.3's RTL each passes, and on release 2.2's
-# each fails, with a FAIL line of its own rather than a crash or a time-out.
 REPAIR_SEED := 1
-W23_REPAIR_OUT ?= $(W23_DIR)/repair_benches
 
-# $(call repair_run,RTL_FOLDER,OUT_FOLDER,EXPECTED,BENCH_FOLDER) with EXPECTED pass or fail
+# $(call repair_run,RTL_FOLDER,OUT_FOLDER,EXPECTED,BENCH_FOLDER[,PLUSARGS]) with EXPECTED pass or fail
 repair_run = rm -rf $(2) && mkdir -p $(2) && \
 	benches="$(sort $(basename $(notdir $(wildcard $(4)/*_tb.sv))))" && \
 	test -n "$$benches" && \
@@ -45,7 +35,7 @@ repair_run = rm -rf $(2) && mkdir -p $(2) && \
 	for bench in $$benches; do \
 		log=$(2)/$$bench.log; status=0; \
 		{ cat $(2)/design.f; echo $(4)/$$bench.sv; } > $(2)/$$bench.f; \
-		timeout $(SIM_TIMEOUT) $(call simulate,$(2)/$$bench.f,$$bench,$(REPAIR_SEED)) > $$log 2>&1 || status=$$?; \
+		timeout $(SIM_TIMEOUT) $(call simulate,$(2)/$$bench.f,$$bench,$(REPAIR_SEED)) $(5) > $$log 2>&1 || status=$$?; \
 		if [ $$status = 0 ] && grep -qx "$$bench PASS" $$log && ! grep -q -E '^FAIL |^$(SIM_ERROR_PREFIX)' $$log; then \
 			result=pass; \
 		elif grep -q '^FAIL ' $$log; then \
@@ -58,6 +48,17 @@ repair_run = rm -rf $(2) && mkdir -p $(2) && \
 	done; \
 	cat $(2)/summary.txt; \
 	test $$wrong = 0
+
+# The make of release 2.3's copy reads this file too, and takes none of its rules.
+ifneq ($(W22_DIR),$(W23_DIR))
+
+.PHONY: w23 w23-repair-benches w23-repair-benches-before
+
+w23: w23-signoff
+
+# The unit benches of the repairs: on release 2.3's RTL each passes, and on release 2.2's
+# each fails, with a FAIL line of its own rather than a crash or a time-out.
+W23_REPAIR_OUT ?= $(W23_DIR)/repair_benches
 
 w23-repair-benches: unit-lists
 	$(MAKE) --no-print-directory $(W23_TREE)/ready

@@ -314,11 +314,81 @@ module merge_sync_only_tb;
   packet_t current;
   int      word_count = 0;
 
-  always @(negedge clk_qtr) begin
-    int      seen_cycle;
-    int      position_count;
+  // With +lost_with_last_word, merge_lost comes in the cycle of the packet's last words or
+  // later, and a start with merge_lost in one cycle frames a packet of that cycle alone.
+  bit lost_with_last_word = 0;
+
+  initial begin
+    lost_with_last_word = $test$plusargs("lost_with_last_word");
+  end
+
+  task automatic take_lost(input int seen_cycle, input int position_count);
+    if (!lost_with_last_word && position_count != 0) begin
+      fail($sformatf("cycle %0d: merge_lost in a cycle with a word", seen_cycle));
+    end
+    if (!packet_open) begin
+      fail($sformatf("cycle %0d: merge_lost with no packet running", seen_cycle));
+    end else begin
+      phase_cuts[current.phase]++;
+      if (word_count != current.words) begin
+        fail($sformatf("cycle %0d: packet of row %0d cut after %0d of its %0d words", seen_cycle,
+                       current.sync_row, word_count, current.words));
+      end
+    end
+    packet_open = 0;
+  endtask
+
+  task automatic take_start(input int seen_cycle);
     packet_t packet;
     bit      found;
+    if (packet_open) begin
+      fail($sformatf("cycle %0d: start while the packet of row %0d runs", seen_cycle, current.sync_row));
+    end
+    found = 0;
+    foreach (expected[index]) begin
+      if (!found && 58'(expected[index].sync_row) == merge_start.sync_cycle
+          && expected[index].fine == merge_start.sync_fine) begin
+        found = 1;
+        for (int skipped = 0; skipped < index; skipped++) begin
+          packet = expected.pop_front();
+          fail($sformatf("cycle %0d: no start for the burst of row %0d fine %0d (%s)", seen_cycle,
+                         packet.sync_row, packet.fine, phase_name[packet.phase]));
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("cycle %0d: start at %0d/%0d matches no burst", seen_cycle, merge_start.sync_cycle,
+                     merge_start.sync_fine));
+    end else begin
+      current = expected.pop_front();
+      phase_starts[current.phase]++;
+      if (seen_cycle - current.sync_row - READ_LAG > phase_lag[current.phase]) begin
+        phase_lag[current.phase] = seen_cycle - current.sync_row - READ_LAG;
+      end
+      packet_open = 1;
+      word_count = 0;
+    end
+  endtask
+
+  task automatic take_words(input int seen_cycle);
+    for (int position = 0; position < 9; position++) begin
+      if (merge_word[position].valid) begin
+        if (!packet_open || word_count >= current.words) begin
+          fail($sformatf("cycle %0d: word %h outside a packet", seen_cycle, merge_word[position].data));
+        end else begin
+          if (merge_word[position].data != current.data[word_count]) begin
+            fail($sformatf("cycle %0d: word %0d of row %0d is %h, expected %h", seen_cycle, word_count,
+                           current.sync_row, merge_word[position].data, current.data[word_count]));
+          end
+          word_count++;
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk_qtr) begin
+    int seen_cycle;
+    int position_count;
     seen_cycle = cycle - 1;
     if (!rst_qtr) begin
       position_count = 0;
@@ -330,62 +400,26 @@ module merge_sync_only_tb;
       if (align_error) begin
         fail($sformatf("cycle %0d: alignment error", seen_cycle));
       end
-      if (merge_lost) begin
-        if (position_count != 0) begin
-          fail($sformatf("cycle %0d: merge_lost in a cycle with a word", seen_cycle));
+
+      // With +lost_with_last_word a start opens its packet before the cycle's words and
+      // merge_lost closes it after them. Without it, merge_lost closes the packet before a start
+      // in its cycle opens the next.
+      if (lost_with_last_word) begin
+        if (merge_start.start) begin
+          take_start(seen_cycle);
         end
-        if (!packet_open) begin
-          fail($sformatf("cycle %0d: merge_lost with no packet running", seen_cycle));
-        end else begin
-          phase_cuts[current.phase]++;
-          if (word_count != current.words) begin
-            fail($sformatf("cycle %0d: packet of row %0d cut after %0d of its %0d words", seen_cycle,
-                           current.sync_row, word_count, current.words));
-          end
+        take_words(seen_cycle);
+        if (merge_lost) begin
+          take_lost(seen_cycle, position_count);
         end
-        packet_open = 0;
-      end
-      if (merge_start.start) begin
-        if (packet_open) begin
-          fail($sformatf("cycle %0d: start while the packet of row %0d runs", seen_cycle, current.sync_row));
+      end else begin
+        if (merge_lost) begin
+          take_lost(seen_cycle, position_count);
         end
-        found = 0;
-        foreach (expected[index]) begin
-          if (!found && 58'(expected[index].sync_row) == merge_start.sync_cycle
-              && expected[index].fine == merge_start.sync_fine) begin
-            found = 1;
-            for (int skipped = 0; skipped < index; skipped++) begin
-              packet = expected.pop_front();
-              fail($sformatf("cycle %0d: no start for the burst of row %0d fine %0d (%s)", seen_cycle,
-                             packet.sync_row, packet.fine, phase_name[packet.phase]));
-            end
-          end
+        if (merge_start.start) begin
+          take_start(seen_cycle);
         end
-        if (!found) begin
-          fail($sformatf("cycle %0d: start at %0d/%0d matches no burst", seen_cycle, merge_start.sync_cycle,
-                         merge_start.sync_fine));
-        end else begin
-          current = expected.pop_front();
-          phase_starts[current.phase]++;
-          if (seen_cycle - current.sync_row - READ_LAG > phase_lag[current.phase]) begin
-            phase_lag[current.phase] = seen_cycle - current.sync_row - READ_LAG;
-          end
-          packet_open = 1;
-          word_count = 0;
-        end
-      end
-      for (int position = 0; position < 9; position++) begin
-        if (merge_word[position].valid) begin
-          if (!packet_open || word_count >= current.words) begin
-            fail($sformatf("cycle %0d: word %h outside a packet", seen_cycle, merge_word[position].data));
-          end else begin
-            if (merge_word[position].data != current.data[word_count]) begin
-              fail($sformatf("cycle %0d: word %0d of row %0d is %h, expected %h", seen_cycle, word_count,
-                             current.sync_row, merge_word[position].data, current.data[word_count]));
-            end
-            word_count++;
-          end
-        end
+        take_words(seen_cycle);
       end
     end
   end

@@ -125,6 +125,11 @@ module merge_end_sync_tb;
   int failures = 0;
   int checks = 0;
 
+  // With +lost_with_last_word, merge_lost comes in the cycle of the packet's last words or
+  // later, and a start with merge_lost in one cycle frames a packet of that cycle alone.
+  bit lost_with_last_word = 0;
+  int previous_cut = 0;
+
   function automatic void check(input bit condition, input string what);
     checks++;
     if (!condition) begin
@@ -185,6 +190,23 @@ module merge_end_sync_tb;
       $fatal(1, "testbench placed a loss on an item of trio %0d", trio);
     end
     loss_at[trio][subcycle] = 1;
+  endfunction
+
+  function automatic int later(input int first, input int second);
+    return first > second ? first : second;
+  endfunction
+
+  // Cycles of a packet when merge_lost comes with the last words, in packet order. The packet
+  // ends in the cycle that gives its last words or in the first cycle that knows its burst has
+  // ended, the later, and the next one starts in the cycle after or when its window opens, the
+  // later. The words of row r leave in cycle r + READ_LAG + 1, and a burst's end is known in
+  // the cycle that reads the row after its loss. Every trio holds as many words as trio 0, so
+  // the packet waits for the end of trio 0's burst. A packet with no words passes 0 for its
+  // words' cycle.
+  function automatic void frame_packet(inout packet_t packet, input int words_cycle, input int known_cycle);
+    packet.start_cycle = later(previous_cut + 1, packet.sync_row + READ_LAG);
+    packet.cut_cycle = later(packet.start_cycle, later(words_cycle, known_cycle));
+    previous_cut = packet.cut_cycle;
   endfunction
 
   function automatic void add_expected(input packet_t packet);
@@ -311,8 +333,12 @@ module merge_end_sync_tb;
         last_row = last_sample[trio] / 64;
       end
     end
-    packet.start_cycle = packet.sync_row + READ_LAG;
-    packet.cut_cycle = last_row + READ_LAG + 2;
+    if (lost_with_last_word) begin
+      frame_packet(packet, last_row + READ_LAG + 1, (last_sample[0] / 16 + 1) / 4 + READ_LAG + 1);
+    end else begin
+      packet.start_cycle = packet.sync_row + READ_LAG;
+      packet.cut_cycle = last_row + READ_LAG + 2;
+    end
     packet.record[63:0] = {58'(packet.sync_row), packet.fine};
   endfunction
 
@@ -323,6 +349,7 @@ module merge_end_sync_tb;
     int count;
     int last_sample;
     int last_row;
+    int loss_row;
     count = trio_words[0].size();
     last_row = 0;
     for (int trio = 0; trio < lane_count; trio++) begin
@@ -332,14 +359,21 @@ module merge_end_sync_tb;
         put_word(trio, last_sample, trio_words[trio][word]);
       end
       put_loss(trio, last_sample / 16 + 1);
+      if (trio == 0) begin
+        loss_row = (last_sample / 16 + 1) / 4;
+      end
       if (last_sample / 64 > last_row) begin
         last_row = last_sample / 64;
       end
     end
     packet.sync_row = sync_sample[0] / 64;
     packet.fine = 6'(sync_sample[0] % 64);
-    packet.start_cycle = packet.sync_row + READ_LAG;
-    packet.cut_cycle = last_row + READ_LAG + 2;
+    if (lost_with_last_word) begin
+      frame_packet(packet, last_row + READ_LAG + 1, loss_row + READ_LAG + 1);
+    end else begin
+      packet.start_cycle = packet.sync_row + READ_LAG;
+      packet.cut_cycle = last_row + READ_LAG + 2;
+    end
     packet.record[63:0] = {58'(packet.sync_row), packet.fine};
     return last_row;
   endfunction
@@ -347,9 +381,11 @@ module merge_end_sync_tb;
   // One case on lane_count trios: a packet of the kind whose last word on trio t lies in sub-cycle
   // last_sub[t] of row K, then bursts sync-only bursts, the first one's sync word on trio t in
   // sub-cycle sync_sub[t] of row K and the others one row apart, then a long and a short packet.
-  // The packet is cut in cycle K + 8, the cycle after its last word leaves. The first burst
-  // starts there when the second one waits behind it, and a cycle later when it is alone or
-  // the packet was cut inside its header, then one burst starts in every cycle.
+  // By default the packet is cut in cycle K + 8, the cycle after its last word leaves. The first
+  // burst starts there when the second one waits behind it, and a cycle later when it is alone or
+  // the packet was cut inside its header, then one burst starts in every cycle. With
+  // +lost_with_last_word the packet ends in cycle K + 7 with its last words, and every burst
+  // starts and ends in the cycle after the packet before.
   function automatic void add_case(input int kind, input int lane_count, input int last_sub [3],
                                    input int sync_sub [3], input int bursts);
     logic [15:0] trio_words [3][$];
@@ -386,8 +422,12 @@ module merge_end_sync_tb;
       end
       burst.sync_row = sync_sample[0] / 64;
       burst.fine = 6'(sync_sample[0] % 64);
-      burst.start_cycle = first_start + index;
-      burst.cut_cycle = burst.start_cycle + 1;
+      if (lost_with_last_word) begin
+        frame_packet(burst, 0, (sync_sample[0] / 16 + 1) / 4 + READ_LAG + 1);
+      end else begin
+        burst.start_cycle = first_start + index;
+        burst.cut_cycle = burst.start_cycle + 1;
+      end
       burst.record[63:0] = {58'(burst.sync_row), burst.fine};
       burst.record[118] = 1'b1;
       add_expected(burst);
@@ -490,11 +530,73 @@ module merge_end_sync_tb;
   packet_t current;
   int      word_count = 0;
 
-  always @(negedge clk_qtr) begin
-    int      seen_cycle;
-    int      position_count;
+  function automatic void take_lost(input int seen_cycle, input int position_count);
+    if (!lost_with_last_word) begin
+      check(position_count == 0, $sformatf("cycle %0d: merge_lost in a cycle with a word", seen_cycle));
+    end
+    check(packet_open, $sformatf("cycle %0d: merge_lost with no packet running", seen_cycle));
+    if (packet_open) begin
+      check(word_count == current.words,
+            $sformatf("cycle %0d: %s of row %0d cut after %0d of its %0d words", seen_cycle,
+                      kind_name[current.kind], current.sync_row, word_count, current.words));
+      check(seen_cycle == current.cut_cycle,
+            $sformatf("cycle %0d: %s of row %0d cut, expected in cycle %0d (%s)", seen_cycle,
+                      kind_name[current.kind], current.sync_row, current.cut_cycle,
+                      case_name[current.case_number]));
+    end
+    packet_open = 0;
+  endfunction
+
+  function automatic void take_start(input int seen_cycle);
     packet_t packet;
     bit      found;
+    check(!packet_open, $sformatf("cycle %0d: start while the packet of row %0d runs", seen_cycle,
+                                  current.sync_row));
+    found = 0;
+    foreach (expected[index]) begin
+      if (!found && 58'(expected[index].sync_row) == merge_start.sync_cycle
+          && expected[index].fine == merge_start.sync_fine) begin
+        found = 1;
+        for (int skipped = 0; skipped < index; skipped++) begin
+          packet = expected.pop_front();
+          check(0, $sformatf("cycle %0d: no start for the %s of row %0d fine %0d (%s)", seen_cycle,
+                             kind_name[packet.kind], packet.sync_row, packet.fine,
+                             case_name[packet.case_number]));
+        end
+      end
+    end
+    check(found, $sformatf("cycle %0d: start at %0d/%0d matches no packet", seen_cycle,
+                           merge_start.sync_cycle, merge_start.sync_fine));
+    if (found) begin
+      current = expected.pop_front();
+      starts_seen[current.kind]++;
+      check(seen_cycle == current.start_cycle,
+            $sformatf("cycle %0d: start of the %s of row %0d fine %0d, expected in cycle %0d (%s)", seen_cycle,
+                      kind_name[current.kind], current.sync_row, current.fine, current.start_cycle,
+                      case_name[current.case_number]));
+      packet_open = 1;
+      word_count = 0;
+    end
+  endfunction
+
+  function automatic void take_words(input int seen_cycle);
+    for (int position = 0; position < 9; position++) begin
+      if (merge_word[position].valid) begin
+        if (!packet_open || word_count >= current.words) begin
+          check(0, $sformatf("cycle %0d: word %h outside a packet", seen_cycle, merge_word[position].data));
+        end else begin
+          check(merge_word[position].data == current.data[word_count],
+                $sformatf("cycle %0d: word %0d of row %0d is %h, expected %h", seen_cycle, word_count,
+                          current.sync_row, merge_word[position].data, current.data[word_count]));
+          word_count++;
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge clk_qtr) begin
+    int seen_cycle;
+    int position_count;
     seen_cycle = cycle - 1;
     if (!rst_qtr) begin
       position_count = 0;
@@ -506,60 +608,26 @@ module merge_end_sync_tb;
       if (align_error) begin
         check(0, $sformatf("cycle %0d: alignment error", seen_cycle));
       end
-      if (merge_lost) begin
-        check(position_count == 0, $sformatf("cycle %0d: merge_lost in a cycle with a word", seen_cycle));
-        check(packet_open, $sformatf("cycle %0d: merge_lost with no packet running", seen_cycle));
-        if (packet_open) begin
-          check(word_count == current.words,
-                $sformatf("cycle %0d: %s of row %0d cut after %0d of its %0d words", seen_cycle,
-                          kind_name[current.kind], current.sync_row, word_count, current.words));
-          check(seen_cycle == current.cut_cycle,
-                $sformatf("cycle %0d: %s of row %0d cut, expected in cycle %0d (%s)", seen_cycle,
-                          kind_name[current.kind], current.sync_row, current.cut_cycle,
-                          case_name[current.case_number]));
+
+      // With +lost_with_last_word a start opens its packet before the cycle's words and
+      // merge_lost closes it after them. Without it, merge_lost closes the packet before a start
+      // in its cycle opens the next.
+      if (lost_with_last_word) begin
+        if (merge_start.start) begin
+          take_start(seen_cycle);
         end
-        packet_open = 0;
-      end
-      if (merge_start.start) begin
-        check(!packet_open, $sformatf("cycle %0d: start while the packet of row %0d runs", seen_cycle,
-                                      current.sync_row));
-        found = 0;
-        foreach (expected[index]) begin
-          if (!found && 58'(expected[index].sync_row) == merge_start.sync_cycle
-              && expected[index].fine == merge_start.sync_fine) begin
-            found = 1;
-            for (int skipped = 0; skipped < index; skipped++) begin
-              packet = expected.pop_front();
-              check(0, $sformatf("cycle %0d: no start for the %s of row %0d fine %0d (%s)", seen_cycle,
-                                 kind_name[packet.kind], packet.sync_row, packet.fine,
-                                 case_name[packet.case_number]));
-            end
-          end
+        take_words(seen_cycle);
+        if (merge_lost) begin
+          take_lost(seen_cycle, position_count);
         end
-        check(found, $sformatf("cycle %0d: start at %0d/%0d matches no packet", seen_cycle,
-                               merge_start.sync_cycle, merge_start.sync_fine));
-        if (found) begin
-          current = expected.pop_front();
-          starts_seen[current.kind]++;
-          check(seen_cycle == current.start_cycle,
-                $sformatf("cycle %0d: start of the %s of row %0d fine %0d, expected in cycle %0d (%s)", seen_cycle,
-                          kind_name[current.kind], current.sync_row, current.fine, current.start_cycle,
-                          case_name[current.case_number]));
-          packet_open = 1;
-          word_count = 0;
+      end else begin
+        if (merge_lost) begin
+          take_lost(seen_cycle, position_count);
         end
-      end
-      for (int position = 0; position < 9; position++) begin
-        if (merge_word[position].valid) begin
-          if (!packet_open || word_count >= current.words) begin
-            check(0, $sformatf("cycle %0d: word %h outside a packet", seen_cycle, merge_word[position].data));
-          end else begin
-            check(merge_word[position].data == current.data[word_count],
-                  $sformatf("cycle %0d: word %0d of row %0d is %h, expected %h", seen_cycle, word_count,
-                            current.sync_row, merge_word[position].data, current.data[word_count]));
-            word_count++;
-          end
+        if (merge_start.start) begin
+          take_start(seen_cycle);
         end
+        take_words(seen_cycle);
       end
     end
   end
@@ -598,6 +666,7 @@ module merge_end_sync_tb;
     int last_sub [3];
     int sync_sub [3];
     int pairs [3][2];
+    lost_with_last_word = $test$plusargs("lost_with_last_word");
     for (int index = 0; index < ROWS; index++) begin
       lanes_of[index] = 2'd1;
       resync_at[index] = 0;
