@@ -79,7 +79,8 @@
     "data": [
       "tests/cases/eco",
       "tests/cases/w21",
-      "tests/cases/w24"
+      "tests/cases/w24",
+      "tests/cases/w25"
     ],
     "seconds": 40,
     "plusargs": [
@@ -91,7 +92,7 @@
       "+test=match_window",
       "+test=sequence",
       "+test=banks",
-      "+test=sync_loss",
+      "+test=sync_loss +cases=tests/cases/w25",
       "+test=skew +cases=tests/cases/w24",
       "+test=latency",
       "+test=review_cases"
