@@ -993,3 +993,83 @@ reader's registers, against the 80 ps cap. Release 2.4's settings
 (``derivative/repair2/settings.tcl``) pass over such buffers for an ungated
 register file pin, which put that pin at 392.9 ps at the clock tree stage,
 beside the reader's registers.
+
+Release 2.5: the lane merge's packet end
+----------------------------------------
+
+Release 2.5 is release 2.4 with the lane merge's packet end repaired, with
+``derivative/repair3/rtl.patch`` on release 2.4's RTL. The register map, the
+ID and release 2.4's clock gates stay.
+
+Packet end
+~~~~~~~~~~
+
+Up to release 2.4 a packet ended only in a cycle in which it gave no word,
+and a packet with words handed the merge to the next one in that cycle only
+once its six header words had gone. A burst that ends inside its header
+words therefore held the merge for its word cycles and one more, while such
+bursts can follow one another every 1.1 to 2.9 rows at 4.25 Gsym/s. Closed
+windows and their stored words piled up until the window queue or a trio's
+store overflowed.
+
+The merge now ends a packet in the cycle that gives its last words. The
+first position of the cycle that gets no word belongs to a trio, and when
+that trio's burst has ended and no stale word sits in front of its store, no
+further word of the packet can come, so the packet ends there. A trio's burst
+has ended when the row reader left it before the current row, unless the
+burst's own sync word is in the current row. When the cycle's positions are
+all taken, the end comes in the next cycle. A packet whose words and burst
+ends are all in the store when it starts ends in its first cycle. The next
+packet starts in the cycle after the end, from the queue or the window, and
+the hand-over at the cut is gone.
+
+At a cut the merge takes out every word of the packet that the other trios
+still hold behind the emitted ones, where it took only those among each
+store's three oldest, and the cut packet takes no word of the row of its
+cut. The next packet therefore never waits behind the cut packet's words.
+With three trios at 4.25 Gsym/s, one of them a row late and another holding
+eleven words when the late one ended, that wait lasted two cycles while the
+third trio's store, a row ahead, filled past its eight words, and the next
+packet was lost (release 2.4 as well).
+
+A packet of ``N`` words a trio now takes ``ceil(N / 3)`` cycles, one more
+when its last words fill the cycle. At 4 samples a UI a burst of ``N`` words
+lasts ``28 (N + 1)`` samples, and the idle clk_samp cycle adds at least 16,
+so such bursts come at most every 1.1 rows for one word, 2.0 for three and
+2.4 for four, and the merge keeps pace at every ``N``. A trio's three words end in one row only when the
+last ends in the row's last sub-cycle, and its burst's end is then seen one
+row later anyway, so a full last cycle adds no time in steady traffic. A
+packet ends at most two cycles after the row that ends its bursts is read,
+and the next starts one cycle later, so the window queue of two still
+suffices; ``merge_burst_rate_tb`` drives bursts of 0 to 12 words at the top
+rate on one to three trios with the ``window_queue_room`` assertion
+watching.
+
+Framing
+~~~~~~~
+
+``merge_start`` now comes with the packet's first words and ``merge_lost``
+with its last, so a start and ``merge_lost`` in one cycle frame a packet of
+that cycle alone. The trigger takes such a loss as the packet's finish, and
+the header parser then decides from that cycle's words alone. The record
+builder ends a packet in its start cycle when the loss comes with the start.
+Earlier releases gave ``merge_lost`` at least one cycle after the last word
+and read a start with ``merge_lost`` as one packet's end and the next one's
+start. The unit testbenches that check the merge's framing cycle by cycle
+(``tb/unit/deskew_tb.sv``, ``merge_sync_only_tb`` and ``merge_end_sync_tb``)
+take release 2.5's framing with ``+lost_with_last_word``, which every unit
+testbench run of release 2.5 passes.
+
+A cut now comes one cycle earlier when the packet's last delivered word
+decides it, so a header chosen at the cut is matched up to ``R <= K + 2``
+instead of ``K + 1``. The loss bound ``L <= K + 2`` is unchanged.
+
+The repair adds no flop, and the synthesized netlist is 26 cells smaller
+than release 2.4's (61,191).
+
+Layout
+~~~~~~
+
+Release 2.4's flow builds release 2.5 in its own copy, with no setting of
+its own. The placed utilisation is 70.3% in the frozen die, clk_samp's
+insertion delay 334.7 ps at SS and the worst spread 41.2 ps.

@@ -406,6 +406,36 @@ What changes for the top level:
 ``make w24-views`` builds release 2.4's hand-off set into
 ``build/w24/tree/build/views``, with the same views as above.
 
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 with the lane merge's packet end repaired (the
+release note says what changed), laid out anew at 1.25 GHz. Its register map
+and ID (0x4F5A0102), die, core, pins, pin shapes, pin order, port budgets and
+clocks are release 2.4's.
+
+What changes for the top level:
+
+- Nothing at the pins or in the register map. Bursts that end inside their
+  header words, back to back at up to 4.25 Gsym/s, now give one record each,
+  and a header chosen at a cut is matched up to ``R <= K + 2``.
+- The block holds release 2.4's 276 clock gates. The clock insertion delays
+  are release 2.5's own:
+
+.. include:: latency-2.5.inc.rst
+
+- The scan chains are release 2.5's own, with every functional flop and
+  none of the spare flops:
+
+.. include:: scan-2.5.inc.rst
+
+- The block carries release 2.0's spare cell plan, every spare free:
+
+.. include:: spares-2.5.inc.rst
+
+``make w25-views`` builds release 2.5's hand-off set into
+``build/w25/tree/build/views``, with the same views as above.
+
 Power and IR drop
 -----------------
 

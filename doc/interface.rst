@@ -181,7 +181,7 @@ it is ignored, and the sticky bits are cleared by ``rst_n`` only. In release
 
 ID reads 0x4F5A0100 in release 1.0. Release 1.1 adds the event queue
 overflow bits of DESKEW_STATUS and reads 0x4F5A0101, as do releases 1.2 and
-2.0. Releases 2.1 to 2.4 read 0x4F5A0102.
+2.0. Releases 2.1 to 2.5 read 0x4F5A0102.
 
 TRIG_INFO's delay field is the trio's applied delay when the trigger is
 raised. A trigger with ``rearm`` clear clears ``enable`` at the end of the

@@ -67,6 +67,20 @@ What is still open
   before the reader has emptied the first, and records beyond it are dropped
   and counted as overflow, as the specification's full-bank rule says.
 
+Known faults
+------------
+
+Release 2.5 (:doc:`release-2.5`) repairs two faults of release 2.4's lane
+merge:
+
+- Bursts that end inside their header words, back to back at 4.25 Gsym/s,
+  overrun the merge: with one or two words a trio the ``window_queue_room``
+  assertion fires, and with four words a trio's store overflows and later
+  records lose their header copies.
+- A packet cut while another trio still holds more than three of its words
+  makes the next packet wait while those words are dropped, and with three
+  trios and one trio a row late the next packet can be lost.
+
 For the top level
 -----------------
 

@@ -13,7 +13,7 @@ and release 2.0 is that grade with each bank of the decode table in one
 memory of 128-bit words instead of two of 64, which nothing at the ports or
 registers shows. Release 2.1 is release 2.0 with a metal-only change that lets
 a write clear the sticky status bits, and with an ID of its own. Releases 2.2
-to 2.4 keep its function, and this page describes release 2.4's. Every figure
+to 2.5 keep its function, and this page describes release 2.5's. Every figure
 here in clock cycles or samples holds for both grades, and a rate in Gsym/s
 scales with the clock (4.0 Gsym/s at 1.0625 GHz is 4.70 at 1.25 GHz).
 
@@ -367,11 +367,11 @@ has a mode, a 64-bit value and a 64-bit mask. A masked compare matches when
   cycle, ``L`` the aligned cycle of the loss event that cuts the packet (its
   own cycle plus its trio's delay), and ``R`` the latest aligned cycle of a
   word that the packet delivered before the cut. The header is then matched
-  when ``L <= K + 2`` and ``R <= K + 1``. Otherwise the packet is not
-  matched, and bit 120 of its record is clear. The second bound matters when
-  words of the packet on another trio lie after the loss (a trio late within
-  its row, for example), because the cut waits for them. With one trio a
-  header is never chosen at a cut.
+  when ``L <= K + 2`` and ``R <= K + 2`` (``R <= K + 1`` in releases 2.3
+  and 2.4). Otherwise the packet is not matched, and bit 120 of its record
+  is clear. The second bound matters when words of the packet on another
+  trio lie after the loss (a trio late within its row, for example), because
+  the cut waits for them. With one trio a header is never chosen at a cut.
 - Mode 2, payload window: at every payload word ``i >= 3`` of a long packet
   (the footer excluded), the key is ``{P[i], P[i-1], P[i-2], P[i-3]}``, with
   ``P[i-3]`` in bits 15:0. The matched word is ``P[i]``.

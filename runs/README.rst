@@ -352,6 +352,53 @@ from its stage reports in ``build/flow``; the sign-off figures from
      - 0
      - 0
      - 71,199 cells, 70.0%
+   * - w25-1
+     - the first repair RTL, before 6f54f71
+     - detailed route, GDS; the flow's checks passed; replaced by a rewrite
+       of the end logic
+     - +0.2 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 61,345 synthesized, 70.3%
+   * - w25-2
+     - the second repair RTL, before 6f54f71
+     - whole sign-off stopped after its mutant draw failed, 25 of 30 (83.3%),
+       when a unit testbench found the cut leftovers
+     - +20.8 (flow)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 61,415 synthesized, 70.2%
+   * - w25-3
+     - a build that also dropped stale words eight a cycle
+     - stopped in the repair stage
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+   * - w25-4
+     - release 2.5's RTL (6f54f71)
+     - whole sign-off: mutants failed, 25 of 30 (83.3%); record had no row
+     - sign-off +31.8
+     - 0
+     - sign-off +7.3
+     - 0
+     - 0
+     - 71,875 cells, 70.3%
+   * - w25-5
+     - w25-4's layout with release 2.5's sync_loss case (a4cfc2d)
+     - whole sign-off with ``--record``: PASS, 29 checks, 46.75 mW at TT
+     - sign-off +31.8
+     - 0
+     - sign-off +7.3
+     - 0
+     - 0
+     - 71,875 cells, 70.3%
 
 Release runs and CI rehearsals
 ------------------------------
@@ -591,10 +638,15 @@ Records
   testbenches before and after, the bound for a header chosen at a cut, its
   layout runs, the clock tree's leaf for the register file pins, the skew
   case that the mutant draw called for, and its sign-off.
+- :doc:`2026-12-24-w25-repairs`: release 2.5's lane merge repair and the
+  second case of its cause, its testbenches before and after, the framing
+  option of the older testbenches, the bound for a header chosen at a cut,
+  its layout runs, the code-error rounds that the mutant draw called for,
+  and its sign-off.
 
 ``signoff.csv`` holds the main figures of route-6 (``ozona_trg``), of
 eco-2 (``ozona_trg_eco``), of grade-2 (``ozona_trg_1250``), of w128-2
 (``ozona_trg_w128``), of w21-2 (``ozona_trg_w128_eco``), of w22-4
-(``ozona_trg_w128_lp``), of w23-2 (``ozona_trg_w128_fix``) and of w24-3
-(``ozona_trg_w128_fix2``), each written
+(``ozona_trg_w128_lp``), of w23-2 (``ozona_trg_w128_fix``), of w24-3
+(``ozona_trg_w128_fix2``) and of w25-5 (``ozona_trg_w128_fix3``), each written
 by its whole sign-off with ``--record``.

@@ -120,6 +120,24 @@ ozona_trg_w128_fix2,setup_slack_ns,0.019626
 ozona_trg_w128_fix2,synth_cells,61217
 ozona_trg_w128_fix2,timed_endpoints,63508
 ozona_trg_w128_fix2,wire_length_um,482632
+ozona_trg_w128_fix3,bench_cycles,46649
+ozona_trg_w128_fix3,bench_decoded_gsym_s,4.8864
+ozona_trg_w128_fix3,bench_lost_packets,0
+ozona_trg_w128_fix3,bench_stream_gap_cycles,0
+ozona_trg_w128_fix3,cell_area_um2,10572.1
+ozona_trg_w128_fix3,cell_power_mw,14.4738
+ozona_trg_w128_fix3,core_area_um2,20370
+ozona_trg_w128_fix3,die_area_um2,21629.7
+ozona_trg_w128_fix3,excepted_endpoints,190
+ozona_trg_w128_fix3,exceptions,9
+ozona_trg_w128_fix3,hold_slack_ns,0.007306
+ozona_trg_w128_fix3,max_delays_ns,3.2
+ozona_trg_w128_fix3,period_ns,0.8
+ozona_trg_w128_fix3,power_mw,46.7481
+ozona_trg_w128_fix3,setup_slack_ns,0.031822
+ozona_trg_w128_fix3,synth_cells,61191
+ozona_trg_w128_fix3,timed_endpoints,63508
+ozona_trg_w128_fix3,wire_length_um,477172
 ozona_trg_w128_lp,bench_cycles,46649
 ozona_trg_w128_lp,bench_decoded_gsym_s,4.8864
 ozona_trg_w128_lp,bench_lost_packets,0

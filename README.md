@@ -19,12 +19,40 @@ rewires 40 of release 2.0's spare cells. Release 2.2 is release 2.1's
 function at lower power, with 270 clock gates on the register groups that
 seldom load and on the two decode-table SRAMs, laid out anew in the same die
 and pins. Release 2.3 is release 2.2 with five faults of its RTL repaired,
-and release 2.4 is release 2.3 with four more, each laid out anew in the same
+release 2.4 is release 2.3 with four more, and release 2.5 is release 2.4
+with the lane merge's packet end repaired, each laid out anew in the same
 die and pins.
 
-![Layout of release 2.4: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the 276 clock gates ringed in red](doc/layout-2.4.png)
+![Layout of release 2.5: standard cells coloured by unit, from the front ends in the west to the records in the east, the two 256x128 SRAMs in the north-east, the spare cell groups outlined in white and the 276 clock gates ringed in red](doc/layout-2.5.png)
 
 ## Status
+
+**Release 2.5, the lane merge's packet end: SIGNOFF PASS** (w25-5, the
+layout of 6f54f71 with the bench of a4cfc2d; see
+[doc/release-2.5.rst](doc/release-2.5.rst)). The whole sign-off of
+`signoff/ozona_trg_w128_fix3.toml` with `--record` gave SIGNOFF PASS in func
+and shift at clk_samp 800 ps, 29 checks passed, with antenna, rebuilt,
+levels, faults and record not applicable
+([runs/2026-12-24-w25-repairs.rst](runs/2026-12-24-w25-repairs.rst)). Power
+on the workload at TT is 46.75 mW against the goal of 48.0 mW. Its RTL is
+release 2.4's with `derivative/repair3/rtl.patch`: the lane merge ends a
+packet in the cycle that gives its last words and starts the next one in the
+cycle after, and a cut takes all of its packet's words out of the stores at
+once, so bursts that end inside their header words keep pace at 4.25 Gsym/s
+on one to three trios, where release 2.4 overran the merge. Four unit
+testbenches in `derivative/repair3/unit` fail on release 2.4's RTL and pass
+on release 2.5's (`make w25-repair-benches-before`, `make
+w25-repair-benches`), and release 2.5's sync_loss run of the top-level
+testbench (`tests/cases/w25`, written by `derivative/repair3/cases.py`)
+fails on release 2.4's RTL with the lane merge's `window_queue_room`
+assertion and passes on release 2.5's (`make w25-failing-case`). Release
+2.1's unit testbenches, release 2.2's gate testbenches and the repair
+testbenches of releases 2.3 and 2.4 pass on it, those that check the merge's
+framing cycle by cycle with `+lost_with_last_word` (`make
+w25-earlier-repair-benches`), and all 55 mutants of `make
+w25-mutants` are killed. Its layout is release 2.4's flow with no setting of
+its own. `make w25` builds and signs it off. The release 2.5 column of the
+table quotes w25-5.
 
 **Release 2.4, the repairs of release 2.3: SIGNOFF PASS** (w24-3, the layout
 of f5a9f61 with the bench of 722130b; see
@@ -43,7 +71,7 @@ a TRIG_CTRL write that wins over a trigger's clear of `enable`. Each repair
 has a unit testbench in `derivative/repair2/unit` that fails on release 2.3's
 RTL and passes on release 2.4's (`make w24-repair-benches-before`, `make
 w24-repair-benches`), and release 2.4's skew run of the top-level testbench
-(`tests/cases/w24`, written by `derivative/repair2/cases.py`) adds twelve
+(`tests/cases/w24`, written by `derivative/repair2/cases.py`) adds ten
 automatic locks over queued code errors, which release 2.3's RTL fails (`make
 w24-failing-case`). Release 2.1's unit testbenches, release 2.2's gate
 testbenches and release 2.3's repair testbenches pass on it, and all 46
@@ -267,6 +295,43 @@ Open, and not covered by the sign-off:
   divided clocks' and the shift mode's are in the latency table of the views
   and the integration notes.
 
+Open for release 2.5, the lane merge:
+
+- At one record in every clk_qtr cycle, sustained, the second bank fills
+  before the first is drained and records are dropped and counted as
+  overflow, as the full-bank rule says. Of two sync-only bursts whose sync
+  words end in one clk_qtr cycle of a trio, only the second starts a packet,
+  as the specification states.
+- Found by a testbench and not repaired: a trio's next sync word that falls
+  inside the previous packet's window, while that window is still open, is
+  left out with its burst and raises the alignment error. The specification
+  does not say so.
+- The cell count is 61,191 synthesized, 22% above the estimate of 50,000.
+  clk_samp's insertion delay is 334.7 ps at SS, 15.3 ps under its cap;
+  setup at SS has 31.8 ps, hold at FF 7.3 ps.
+- The sign-off's mutant draw is 86.7% / 85% (limits 85 / 70). Its
+  survivors are release 2.4's: a record skid data bit stuck at 1 on its hold
+  path, a sync flag of the row reader inverted behind a passed queue entry,
+  the divider's direct load stuck at 0 and a time base reset constant, with
+  three in the control draw.
+- A packet whose last words fill every position of their cycle ends a cycle
+  later. The bound for a header chosen at a cut (`R <= K + 2`) held in every
+  one of about 30,000 measured packets, and no such packet had `R = K + 2`,
+  but that it cannot is shown for two trios only.
+- The end of a packet waits for stale words in front of a trio's store. Such
+  words come only from a window that failed, and `merge_cut_leftover_tb`
+  reaches that case with the merge held locked, as with programmed delays.
+- `tb/unit/deskew_tb.sv` takes release 2.5's framing by dropping one check,
+  and none of its 13 tests gives a packet of one cycle.
+  `merge_burst_rate_tb` catches release 2.4's fault at one and four words a
+  trio but seldom at two; the sync_loss case catches two.
+- The record builder's path that marks a record on its way out, and the
+  reload of a full queue in the cycle it sends, are reached by no testbench,
+  as in release 2.4.
+- The ID does not tell release 2.5 from releases 2.1 to 2.4.
+- DRC of release 2.5: only the whole run's draw of 48 windows.
+- Power and IR drop are estimates, as for release 2.2.
+
 Open for release 2.4, the repairs:
 
 - At one record in every clk_qtr cycle, sustained, the second bank fills
@@ -286,9 +351,10 @@ Open for release 2.4, the repairs:
   reset constant, with four in the control draw. The first new-logic survivor of
   the draw, the queue window mask when the pointers have wrapped, is caught
   by release 2.4's skew case.
-- The lane merge's window queue holds two windows. That depth rests on
-  reasoning from the cut timing; an assertion (`window_queue_room`) fires if
-  a window would be left out, and no testbench has fired it.
+- Release 2.5 repairs the lane merge's packet end (its release note says
+  how): bursts that end inside their header words, back to back, overran
+  the merge's window queue or its stores, and a packet cut while another
+  trio held more than three of its words could lose the next packet.
 - The record builder's path that marks a record on its way out, and the
   reload of a full queue in the cycle it sends, are reached by no testbench
   (a mutant of each passes every one); by the pipeline's timing neither can
@@ -436,38 +502,38 @@ Open for release 1.2, the grade:
 
 The design is one flat level, so sign-off's own timing is flat timing.
 
-| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Release 2.2 (w22-4, 2dcd6ca) | Release 2.3 (w23-2, 5f2aaf9) | Release 2.4 (w24-3, 722130b) | Source |
-|---|---|---|---|---|---|---|---|---|---|---|
-| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
-| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | +50.3 ps / +4.38 ns | +26.2 ps / +4.21 ns | +19.6 ps / +4.36 ns | whole sign-off |
-| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | +5.0 ps / +8.1 ps | +7.0 ps / +4.0 ps | +9.9 ps / +9.9 ps | whole sign-off |
-| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | 341.7 ps | 341.3 ps | 348.3 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | 349.0 / 392.7 ps, the latter at bank 0's clock pin behind its gate; flops behind gates at most 346.4 / 376.9 ps | 363.0 / 407.1 ps, the latter at trio 2's register file read clock; bank 0 397.0 ps behind its gate | 380.2 / 400.7 ps, the former at trio 0's register file write clock, the latter at bank 0's clock pin behind its gate | as above |
-| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | 67.6 ps | 55.5 ps | 49.8 ps | as above |
-| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | 9 pairs timed, no exception, no multicycle; the gated registers' paths are single-cycle paths as before | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | 32.3 ps | 32.0 ps | 33.5 ps | whole sign-off |
-| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | 1.01% | 0.68% | 2.87% | `checks/slvt_share` |
-| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | whole sign-off goals and frozen |
-| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | 56.7% / 66.3% | 56.8% / 66.3% | 60.1% / 70.0% | `checks/utilisation` |
-| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | as limited | as limited | as limited | whole sign-off routing |
-| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | 1.97% (13.8 mV), estimate | 1.93% (13.5 mV), estimate | 1.99% (13.9 mV), estimate | whole sign-off |
-| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 46.4 mW at 800 ps (goal <= 48.0), 32.3 mW of it in the SRAMs, 14.1 mW in the cells, estimate | 46.0 mW at 800 ps (goal <= 48.0), 13.8 mW in the cells, estimate | 46.5 mW at 800 ps (goal <= 48.0), 14.2 mW in the cells, estimate | whole sign-off |
-| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
-| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
-| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
-| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
-| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | as release 2.1 | as release 2.1 | as release 2.1 | testbench queue_overflow, skew, review_cases |
-| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | 55,733 synthesized, 65,733 placed with 1,276 spare cells and 273 clock gates | 56,024 synthesized, 65,316 placed with 1,276 spare cells and 273 clock gates | 61,217 synthesized, 71,199 placed with 1,276 spare cells and 276 clock gates | whole sign-off size, frozen |
-| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized |  | ECO stage of the layout: 2 cells resized | ECO stage of the layout: nothing to repair | whole sign-off goals |
-| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | 0, 0 | 0, 0 | 0, 0 | route logs |
-| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (208 of 238 windows), pass | pass (48 windows of the whole run), pass | pass (48 windows of the whole run), pass | whole sign-off and `--seed` draws |
-| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | 97.7% / 95.3% | 97.5% / 94.7% | whole sign-off |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | 90% / 80%; release 2.2's 44 and the draw's two survivors by `make w23-mutants` | 86.7% / 80%; release 2.3's 46 by `make w24-mutants` | whole sign-off |
-| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | five, as release 2.2 | five, as release 2.2 | design |
-| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free, every cell within 25.0 um of a group | 1,276 in 44 groups, all free | 1,276 in 44 groups, all free | `make spare-check` |
-| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | `make scan-check` on the final netlist |
-| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | pass, on release 2.2's RTL | pass, on release 2.3's RTL | pass, on release 2.4's RTL | `make four-state` |
-| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps but on the record outputs' hold at FF (6.6 ps, pessimistic; pending) | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
+| Target | Limit | Release 1.0 (route-6, 5c14d31) | Release 1.1 (ECO, eco-2, 063a264) | Release 1.2 (grade-2, 6941515) | Release 2.0 (w128-2, f5b1709) | Release 2.1 (w21-2, dadf742 and its bench) | Release 2.2 (w22-4, 2dcd6ca) | Release 2.3 (w23-2, 5f2aaf9) | Release 2.4 (w24-3, 722130b) | Release 2.5 (w25-5, 6f54f71) | Source |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_samp period, divided clocks | 941.18 ps; releases 1.2 and 2.0: 800 ps | 941.18 ps, 1.88 / 3.76 ns | the same | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | 800 ps, 1.6 / 3.2 ns | whole sign-off period_ns |
+| Setup at SS, 5% OCV, func / shift | >= 0 | +130.0 ps / +4.81 ns | +130.4 ps / +4.81 ns | +18.3 ps / +3.99 ns | +13.7 ps / +4.38 ns | +15.6 ps / +4.38 ns | +50.3 ps / +4.38 ns | +26.2 ps / +4.21 ns | +19.6 ps / +4.36 ns | +31.8 ps / +4.54 ns | whole sign-off |
+| Hold at FF, func / shift | >= 0 | +9.9 ps / +9.9 ps | +9.9 ps / +9.9 ps | +9.0 ps / +10.7 ps | +9.7 ps / +9.7 ps | +9.7 ps / +9.7 ps | +5.0 ps / +8.1 ps | +7.0 ps / +4.0 ps | +9.9 ps / +9.9 ps | +7.3 ps / +9.7 ps | whole sign-off |
+| Clock insertion at SS, clk_samp | <= 350 ps | 340.7 ps | 340.7 ps | 329.4 ps | 318.7 ps | 318.7 ps | 341.7 ps | 341.3 ps | 348.3 ps | 334.7 ps | `make clock-tree`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock insertion at SS, clk_half / clk_qtr | <= 420 ps | 323.5 / 365.6 ps | 329.4 / 365.7 ps | 357.5 / 365.6 ps | 351.8 / 369.7 ps, the latter at bank 0's clock pin | 351.9 / 369.8 ps | 349.0 / 392.7 ps, the latter at bank 0's clock pin behind its gate; flops behind gates at most 346.4 / 376.9 ps | 363.0 / 407.1 ps, the latter at trio 2's register file read clock; bank 0 397.0 ps behind its gate | 380.2 / 400.7 ps, the former at trio 0's register file write clock, the latter at bank 0's clock pin behind its gate | 380.1 / 372.6 ps, the former at trio 1's register file write clock, the latter at bank 0's clock pin behind its gate | as above |
+| Spread within a domain and at crossing pairs | <= 80 ps | 51.4 ps | 51.5 ps | 51.9 ps | 52.3 ps | 52.3 ps | 67.6 ps | 55.5 ps | 49.8 ps | 41.2 ps | as above |
+| Synchronous crossings | none false or unconstrained | 9 pairs timed, no exception, no multicycle | the same; clk_half to clk_qtr 131 paths | 9 pairs timed, no exception, no multicycle | 9 pairs timed, no exception, no multicycle; 176 spare flops unclocked | 9 pairs timed, no exception, no multicycle; through the used spares clk_qtr to clk_half +616.1 ps setup, +85.4 ps hold | 9 pairs timed, no exception, no multicycle; the gated registers' paths are single-cycle paths as before | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | 9 pairs timed, no exception, no multicycle; rst_qtr to the divider's clk_samp flop is a single-cycle path | `make crossings`, `make eco-checks`, `make grade-checks`, `make w128-checks` |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 44.3 ps, at a new overflow flop | 34.2 ps | 29.9 ps | 29.9 ps | 32.3 ps | 32.0 ps | 33.5 ps | 28.4 ps | whole sign-off |
+| SLVT share of cells | <= 28% | 0.19% | 0.19% | 0.91% | 1.72% | 1.72% | 1.01% | 0.68% | 2.87% | 3.84% | `checks/slvt_share` |
+| Outline, fixed at RTL freeze | 1.25 : 1, die 21,600 to 21,630 um2 | core 127.44 x 159.84 um (1.254), die 21,629.7 um2 | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | the same, held by the frozen table against release 2.0 | whole sign-off goals and frozen |
+| Starting / final utilisation | 52% at freeze | 51.9% at freeze; 56.1% / 63.8% | 56.2% / 63.8% | 56.1% / 64.0% | 56.1% / 64.9% | 56.2% / 64.9% | 56.7% / 66.3% | 56.8% / 66.3% | 60.1% / 70.0% | 60.2% / 70.3% | `checks/utilisation` |
+| Signal layers | M1 to M7, M8 and M9 power | as limited | as limited | as limited | as limited | as limited; M6 to M9 and their vias held to release 2.0's | as limited | as limited | as limited | as limited | whole sign-off routing |
+| Static IR drop, each rail | <= 3% | 1.88% (13.2 mV), fed at the M9 pins | 1.88% (13.2 mV) | 1.98% (13.9 mV) | 2.04% (14.3 mV), estimate | 2.04% (14.3 mV), estimate | 1.97% (13.8 mV), estimate | 1.93% (13.5 mV), estimate | 1.99% (13.9 mV), estimate | 1.99% (14.0 mV), estimate | whole sign-off |
+| Power, workload at TT | | 49.2 mW, 34.2 mW of it in the SRAMs | 49.2 mW, 34.2 mW of it in the SRAMs | 53.7 mW at 800 ps, 35.9 mW of it in the SRAMs | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 52.0 mW at 800 ps, 33.9 mW of it in the SRAMs, estimate | 46.4 mW at 800 ps (goal <= 48.0), 32.3 mW of it in the SRAMs, 14.1 mW in the cells, estimate | 46.0 mW at 800 ps (goal <= 48.0), 13.8 mW in the cells, estimate | 46.5 mW at 800 ps (goal <= 48.0), 14.2 mW in the cells, estimate | 46.7 mW at 800 ps (goal <= 48.0), 14.5 mW in the cells, estimate | whole sign-off |
+| Decoded rate, slowest trio | >= 4.0 Gsym/s; releases 1.2 and 2.0: >= 4.70 | 4.1534 Gsym/s | 4.1534 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | 4.8864 Gsym/s | testbench workload |
+| Lost packets | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench workload and skew |
+| Records with rec_ready high | one per clk_qtr cycle | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | 0 gap cycles | testbench banks |
+| Trigger latency | <= 13 clk_qtr cycles | exactly 13 from the aligned cycle | the same | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | exactly 13 (41.6 ns) | testbench latency, skew, match_header |
+| Event queue overflow shown | every drop | not shown (fails `make eco-failing-case`) | DESKEW_STATUS 29:27, every case checks them | as release 1.1 | as release 1.1 | as release 1.1, cleared by a write of 1 | as release 2.1 | as release 2.1 | as release 2.1 | as release 2.1 | testbench queue_overflow, skew, review_cases |
+| Cells | about 50,000 | 55,355 synthesized, MATCHERS = 6 | 55,282 synthesized; the layout is release 1.0's with 226 cells added and 68 removed | 55,020 synthesized, 62,670 placed | 55,070 synthesized, 63,809 placed with 1,276 spare cells | 55,263 synthesized; the layout is release 2.0's, 63,809 placed, 40 spares in use | 55,733 synthesized, 65,733 placed with 1,276 spare cells and 273 clock gates | 56,024 synthesized, 65,316 placed with 1,276 spare cells and 273 clock gates | 61,217 synthesized, 71,199 placed with 1,276 spare cells and 276 clock gates | 61,191 synthesized, 71,875 placed with 1,276 spare cells and 276 clock gates | whole sign-off size, frozen |
+| ECO: cells added / removed / moved, nets rerouted | 250 / 68 / 0 / 826 | | 226 / 68 / 0 / 715 | | | 0 / 0 / 0 / 97, none resized |  | ECO stage of the layout: 2 cells resized | ECO stage of the layout: nothing to repair | ECO stage of the layout: 1 cell resized | whole sign-off goals |
+| Router violations, overflow | 0 | 0, 0 | 0 | 0, 0 | 0, 0 | 0, routed beside held nets | 0, 0 | 0, 0 | 0, 0 | 0, 0 | route logs |
+| DRC, LVS | no class beyond a stock block's | pass (224 of 238 windows), pass | pass (232 of 238 windows), pass | pass (223 of 238 windows), pass | pass (219 of 238 windows), pass | pass (232 of 238 windows), pass | pass (208 of 238 windows), pass | pass (48 windows of the whole run), pass | pass (48 windows of the whole run), pass | pass (48 windows of the whole run), pass | whole sign-off and `--seed` draws |
+| Coverage, lines / branches | >= 90% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.1% / 96.4% | 98.6% / 97.2% | 98.6% / 96.1% | 97.7% / 95.3% | 97.5% / 94.7% | 99.0% / 96.8% | whole sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% | 93.3% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95%; the change's 11 by `make w21-mutants` | 93.3% / 85%; the gating's 44 by `make w22-mutants` | 90% / 80%; release 2.2's 44 and the draw's two survivors by `make w23-mutants` | 86.7% / 80%; release 2.3's 46 by `make w24-mutants` | 86.7% / 85%; release 2.4's 46 and the repair's 9 by `make w25-mutants` | whole sign-off |
+| SRAMs | seven | seven | seven | seven | five: three 128x64 register files, two 256x128 | five, as release 2.0 | five, as release 2.0, the two 256x128 clocks gated | five, as release 2.2 | five, as release 2.2 | five, as release 2.2 | design |
+| Spare cells | 1.5 to 3% of standard-cell area | none | none | none | 1,276 in 44 groups, 170.0 um2 (1.8%), every cell within 24.4 um of a group | 40 used (16 NAND2, 14 NOR2, 7 AO22, 3 INV), 1,236 free | 1,276 in 44 groups, all free, every cell within 25.0 um of a group | 1,276 in 44 groups, all free | 1,276 in 44 groups, all free | 1,276 in 44 groups, all free | `make spare-check` |
+| Scan chains flushed | 16 | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops | 16, longest 849 flops; no spare flop in a chain | 16, longest 849 flops, as release 2.0 | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | 16, gated flops included; no spare flop in a chain | `make scan-check` on the final netlist |
+| No unknown control output after reset | pass | pass | pass | pass | pass | pass, on release 2.1's RTL | pass, on release 2.2's RTL | pass, on release 2.3's RTL | pass, on release 2.4's RTL | pass, on release 2.5's RTL | `make four-state` |
+| Timing abstract against the flat block | | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | within 3 ps but on the record outputs' hold at FF (6.6 ps, pessimistic; pending) | within 3 ps at every interface | within 3 ps at every interface | within 3 ps at every interface | `make abstract-check` |
 
 ## Layout of the repository
 
@@ -480,7 +546,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`; the 1.25 GHz grade's functional SDC in `1250/`, the derivative's SDC by mode in `w128/` |
 | `flow/` | the layout stages (OpenROAD commands), their settings and the make rules |
 | `checks/` | the project's own checks: floorplan, crossings, clock insertion and spread, timing abstract, SLVT share, utilisation, scan shift, four-state reset, spare cells |
-| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0), of its metal-only change (release 2.1), of its power respin (release 2.2) and of its repairs (releases 2.3 and 2.4), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, of its ECO (release 1.1), of the 1.25 GHz grade (release 1.2), of the 256x128 derivative (release 2.0), of its metal-only change (release 2.1), of its power respin (release 2.2) and of its repairs (releases 2.3, 2.4 and 2.5), the locked limits and the pending list |
 | `eco/`, `designs/` | release 1.1: the RTL and bench patches, the ECO's scripts and make rules, and the patched design's description; its cases are in `tests/cases/eco` |
 | `grade/`, `designs/` | release 1.2: the grade's make rules and settings, and its design description |
 | `derivative/`, `designs/` | release 2.0: the memory patch, the derivative's make rules and settings, and its design description; `macros/` holds the 256x128's model |
@@ -488,6 +554,7 @@ The design is one flat level, so sign-off's own timing is flat timing.
 | `derivative/power/`, `designs/` | release 2.2: the clock gate patch, its clock-tree and repair stages, the flow's power estimate, the power breakdown, load share and break-even targets, its test-mode testbenches (`unit/`) and make rules, and its design description; its mutants are in `tests/cases/mutants_w22` and the breakdown's bad cases in `tests/cases/power_bad` |
 | `derivative/repair/`, `designs/` | release 2.3: the RTL patch of the repairs, their unit testbenches (`unit/`) and listed unit misses, its ECO stage, its make rules (release 2.2's rules on its own copy), and its design description; its mutants are in `tests/cases/mutants_w23` |
 | `derivative/repair2/`, `designs/` | release 2.4: the RTL patch of the repairs, their unit testbenches (`unit/`), its settings, the generator of its skew case (`cases.py`), its make rules, and its design description; its case is in `tests/cases/w24` and its mutants in `tests/cases/mutants_w24` |
+| `derivative/repair3/`, `designs/` | release 2.5: the RTL patch of the lane merge repair, its unit testbenches (`unit/`), the generator of its sync_loss case (`cases.py`), its make rules, and its design description; its case is in `tests/cases/w25` and its mutants in `tests/cases/mutants_w25` |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -527,12 +594,17 @@ on that copy, and its flow through global placement with the floorplan check
 and the early sign-off run. For release 2.3 it runs the repairs' unit
 testbenches on release 2.3's RTL, where each must pass, and on release 2.2's,
 where each must fail. For release 2.4 it runs its repairs' unit testbenches
-in the same way against release 2.3's RTL, checks its generated skew case,
-shows release 2.3's RTL failing that case, and does the same runs as for
-release 2.2 on release 2.4's copy. The grade's placement, early run and
-equivalence proof, the derivative's early run and equivalence proof, and
-release 2.3's bench, unit, test-mode and early runs left CI to keep it near
-20 minutes; `make signoff` still runs them. The last CI rehearsal in a clean clone with an empty HOME
+in the same way against release 2.3's RTL, checks its generated skew case and
+shows release 2.3's RTL failing that case. For release 2.5 it runs its unit
+testbenches in the same way against release 2.4's RTL, runs the repair
+testbenches of releases 2.3 and 2.4 on release 2.5's RTL, checks its
+generated sync_loss case, shows release 2.4's RTL failing that case, and
+does the same runs as for release 2.2 on release 2.5's copy. The grade's
+placement, early run and equivalence proof, the derivative's early run and
+equivalence proof, and the bench, unit, test-mode and early runs of releases
+2.3 and 2.4 left CI to keep it near 20 minutes; `make signoff` runs all of
+them but those two early runs, since the whole sign-off of the same layouts
+covers them. The last CI rehearsal in a clean clone with an empty HOME
 is recorded in [runs/README.rst](runs/README.rst).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
@@ -544,10 +616,10 @@ generated tables of the integration notes, runs the whole sign-off, and
 reports the worst paths; then it does the same for the 1.25 GHz grade, for
 the 256x128 derivative, whose checks include the spare cells, for release
 2.2's clock gates, with its mutants and equivalence proof, and for the
-repairs of releases 2.3 and 2.4, with their testbenches on both RTLs, their
-mutants and equivalence proofs. `SIGNOFF_FLAGS=--record` or `--release` is
-passed to all six sign-off runs (`W22_SIGNOFF_FLAGS` can set releases 2.2 to
-2.4 apart).
+repairs of releases 2.3, 2.4 and 2.5, with their testbenches on both RTLs,
+their unit and test-mode testbenches, their mutants and equivalence proofs.
+`SIGNOFF_FLAGS=--record` or `--release` is passed to all seven sign-off runs
+(`W22_SIGNOFF_FLAGS` can set releases 2.2 to 2.5 apart).
 The ECO layouts of releases 1.1 and 2.1 are no longer built by `make
 signoff`, since no later layout starts from them; their scripts stay in
 `eco/` and `derivative/eco/`, their RTL and bench patches still feed the
@@ -618,6 +690,20 @@ and release 2.3's RTL, `make w24-cases` and `w24-cases-check` write and check
 its skew case (`derivative/repair2/cases.py`, with release 2.1's generator and
 model), and `make w24-failing-case` runs that case on release 2.3's RTL,
 where it must fail, and on release 2.4's, where it must pass.
+
+Release 2.5 is built in `build/w25/tree`, whose RTL is release 2.4's with
+`derivative/repair3/rtl.patch`, in the same way, with release 2.5's
+configuration and mutants and release 2.4's settings. Every unit testbench
+run of release 2.5 gets `+lost_with_last_word`, with which the testbenches
+that check the lane merge's framing cycle by cycle take release 2.5's.
+`make w25-repair-benches` and `w25-repair-benches-before` run its unit
+testbenches on release 2.5's and release 2.4's RTL, `make
+w25-earlier-repair-benches` runs those of releases 2.3 and 2.4 on release
+2.5's RTL, `make w25-cases` and `w25-cases-check` write and check its
+sync_loss case (`derivative/repair3/cases.py`), and `make w25-failing-case`
+runs that case on release 2.4's RTL, where it must fail with the lane
+merge's window queue assertion, and on release 2.5's, where it must pass.
+`make w25-mutants` also runs release 2.5's unit testbenches on each mutant.
 
 `make views` builds the hand-off set (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode, clock insertion table) into `build/views`; see
