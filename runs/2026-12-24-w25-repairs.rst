@@ -47,8 +47,8 @@ The testbenches
 
 Each of the four unit testbenches in ``derivative/repair3/unit`` fails on
 release 2.4's RTL (``make w25-repair-benches-before``) and passes on release
-2.5's (``make w25-repair-benches``), seeds 1 to 5 run by hand as well.
-First FAIL line of each on release 2.4's RTL, seed 1::
+2.5's (``make w25-repair-benches``), and seeds 1 to 20 were run by hand as
+well. First FAIL line of each on release 2.4's RTL, seed 1::
 
     header_cut_bound_tb    FAIL R = K + 2, L = K + 2: record bit 120 is 0, expected 1
                            (K 66 on trio 1, L = K + 2, R = K + 2)
@@ -66,20 +66,20 @@ itself follow, with 23 ``window_queue_room`` errors at seed 1::
       UI 4 or 5, 15 bursts) at row 1083 fine 35
     1 word(s), UI 4: 74 bursts, 74 packets, 60 starts, 60 records
 
-======================== =================== =================== ===========================
-Testbench                Release 2.4         Release 2.5         Cases
-======================== =================== =================== ===========================
-``merge_burst_rate_tb``  154 of 37,278       pass, seeds 1 to 5  0 to 12 words a trio, one
-                         checks failed                           to three trios, UI 4 or 4
-                                                                 and 5, 6 to 20 bursts a group
-``header_cut_bound_tb``  72 of 1,094 failed  pass, seeds 1 to 5  8 fixed and 200 random
-                                                                 packets with the header
-                                                                 chosen at the cut
-``trigger_one_cycle_tb`` 26 of 112 failed    pass, seeds 1 to 5  six groups at the trigger's
-                                                                 input
-``merge_cut_leftover_tb`` 373 of 7,538       pass, seeds 1 to 5  fixed and 180 random cuts
-                         failed                                  with words left on a trio
-======================== =================== =================== ===========================
+========================== =================== =================== ==============================
+Testbench                  Release 2.4         Release 2.5         Cases
+========================== =================== =================== ==============================
+``merge_burst_rate_tb``    154 of 37,278       pass, seeds 1 to 20 0 to 12 words a trio, one to
+                           checks failed                           three trios, UI 4 or 4 and 5,
+                                                                   6 to 20 bursts a group
+``header_cut_bound_tb``    72 of 1,094 failed  pass, seeds 1 to 20 8 fixed and 200 random packets
+                                                                   with the header chosen at the
+                                                                   cut
+``trigger_one_cycle_tb``   26 of 112 failed    pass, seeds 1 to 20 six groups at the trigger's
+                                                                   input
+``merge_cut_leftover_tb``  373 of 7,538 failed pass, seeds 1 to 20 fixed and 180 random cuts with
+                                                                   words left on a trio
+========================== =================== =================== ==============================
 
 Release 2.5's sync_loss run of the top-level testbench
 (``tests/cases/w25/sync_loss``, written by ``derivative/repair3/cases.py``

@@ -545,6 +545,27 @@ assertion by which it had killed ``record_skid_gate_no_reset``. The runner
 now fails a listed run on any assertion error (922aa3b), and ``make
 w22-mutants`` kills all 44 again.
 
+The release run of release 2.5 was one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of ccde738, with the lock folder
+beside it, from 17:38:02 to 21:00:06 (202.1 minutes). It builds releases
+1.0, 1.2, 2.0, 2.2, 2.3, 2.4 and 2.5. It ran the mutants of releases 2.2 to
+2.5 (44, 46, 46 and 55, all killed), the repair testbenches of releases 2.3
+to 2.5 (passing on their own RTL, failing on the release before), release
+2.5's run of the earlier repair testbenches, the unit and test-mode
+testbenches of releases 2.3 and 2.4, the equivalence proofs, and passed all
+seven sign-offs with the release bars (``ozona_trg`` 29 checks, the other six
+30 each), ``lock`` in each. Every final DEF equals the one recorded above, in
+w24-3 or in w25-5 byte for byte, and ``git status`` in the clone was clean.
+Release 2.5's final DEF sha256 is
+59888702f48bf47a4fab9e5ea1b1d3b9675fff27718e002ae3c59cdc914686b5.
+
+A CI rehearsal of ccde738, ``.ci/run`` in a fresh clone with an empty HOME,
+ran beside the release run's first part and passed in 23.9 minutes, with
+release 2.5's repair testbenches, the earlier releases' repair testbenches
+on its RTL, its cases check, failing case, bench, unit and test-mode
+testbenches, placement and early run, and without release 2.4's bench,
+unit, test-mode and early runs.
+
 The release run of release 2.4 was one uninterrupted ``make signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone of f0a027b, with the lock folder
 beside it, from 08:23:54 to 10:47:27 (143.6 minutes). It builds releases

@@ -52,7 +52,13 @@ framing cycle by cycle with `+lost_with_last_word` (`make
 w25-earlier-repair-benches`), and all 55 mutants of `make
 w25-mutants` are killed. Its layout is release 2.4's flow with no setting of
 its own. `make w25` builds and signs it off. The release 2.5 column of the
-table quotes w25-5.
+table quotes w25-5. A release run of ccde738 in a fresh clone, one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release` of 202.1 minutes
+(releases 1.0, 1.2, 2.0, 2.2, 2.3, 2.4 and 2.5), rebuilt every final DEF byte
+for byte as recorded (release 2.5's is 59888702...), killed all 191 mutants
+of releases 2.2 to 2.5, and gave SIGNOFF PASS for all seven with the release
+bars ([runs/README.rst](runs/README.rst)). A CI rehearsal of ccde738 with an
+empty HOME passed in 23.9 minutes beside it.
 
 **Release 2.4, the repairs of release 2.3: SIGNOFF PASS** (w24-3, the layout
 of f5a9f61 with the bench of 722130b; see
